@@ -1,0 +1,90 @@
+module stream_slice #(
+  parameter int DATA_WIDTH = smj_pkg::RECORD_WIDTH,
+  parameter int USER_WIDTH = 1
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  input  logic [DATA_WIDTH-1:0] in_tdata,
+  input  logic                  in_tvalid,
+  output logic                  in_tready,
+  input  logic                  in_tlast,
+  input  logic [USER_WIDTH-1:0] in_tuser,
+
+  output logic [DATA_WIDTH-1:0] out_tdata,
+  output logic                  out_tvalid,
+  input  logic                  out_tready,
+  output logic                  out_tlast,
+  output logic [USER_WIDTH-1:0] out_tuser
+);
+
+  localparam int ENTRY_WIDTH = DATA_WIDTH + USER_WIDTH + 1;
+
+  logic [ENTRY_WIDTH-1:0] in_entry;
+  logic [ENTRY_WIDTH-1:0] head_entry;
+  logic [ENTRY_WIDTH-1:0] skid_entry;
+  logic                   head_valid;
+  logic                   skid_valid;
+  logic                   ready;
+  logic                   in_taken;
+  logic                   head_free;
+  logic                   head_load;
+  logic                   skid_load;
+  logic                   head_valid_next;
+  logic                   skid_valid_next;
+  logic                   head_clk;
+  logic                   skid_clk;
+
+  assign in_entry = {in_tlast, in_tuser, in_tdata};
+  assign in_taken = in_tvalid & ready;
+  assign head_free = !head_valid | out_tready;
+
+  // head takes the skid entry first, so order is kept
+  assign head_load = head_free & (skid_valid | in_taken);
+  assign skid_load = in_taken & !head_free;
+
+  assign head_valid_next = head_free ? (skid_valid | in_taken) : 1'b1;
+  assign skid_valid_next = head_free ? 1'b0 : (skid_valid | in_taken);
+
+  // ready is its own register, so that it is low during reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      skid_valid <= skid_valid_next;
+      ready <= !skid_valid_next;
+    end
+  end
+
+  // entries
+  clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (skid_load),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_entry <= skid_valid ? skid_entry : in_entry;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_entry <= in_entry;
+  end
+
+  assign in_tready = ready;
+  assign out_tvalid = head_valid;
+  assign {out_tlast, out_tuser, out_tdata} = head_entry;
+
+endmodule
