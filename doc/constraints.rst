@@ -1,0 +1,288 @@
+Timing constraints
+==================
+
+The engine and the lane are each timed in two modes, with one SDC file for
+each mode and level. Synthesis, layout and sign-off read the same files. Times
+are in ps and loads in fF, the units of the ASAP7 libraries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - engine
+     - lane
+     - case analysis
+   * - func
+     - ``constraints/smj_engine.sdc``
+     - ``constraints/smj_lane.sdc``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - shift
+     - ``constraints/smj_engine_shift.sdc``
+     - ``constraints/smj_lane_shift.sdc``
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+     - registers
+   * - ``core_clk``
+     - ``clk``
+     - 1111
+     - func
+     - every register of the lane, and the engine's registers outside the
+       configuration domain
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 2222
+     - func
+     - the engine's AXI4-Lite slave and configuration registers
+   * - ``scan_clk``
+     - ``clk``
+     - 10000
+     - shift
+     - every register
+
+``cfg_clk`` is ``clk`` divided by two in the chip's clock generator. Both
+clocks start at 0, so every rising edge of ``cfg_clk`` falls on a rising edge
+of ``clk``. The two clocks are related and every path between them is timed in
+one ``clk`` period, with no clock groups. Their rising edges may stand 25 ps
+apart at the engine's ports (the interface specification, section Clocks and
+resets), so the uncertainty between the two clocks is 25 ps larger than within
+either, in both directions and for setup and hold alike.
+
+In shift mode ``test_mode`` selects ``clk`` for the configuration registers in
+the clock multiplexer, so every register of the engine is clocked by
+``scan_clk``. The lane has only ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - value
+   * - setup uncertainty
+     - 33, and 58 between ``core_clk`` and ``cfg_clk``
+   * - hold uncertainty
+     - 5, and 30 between ``core_clk`` and ``cfg_clk``
+   * - derates
+     - 5% early and late on cells and nets, and 10% on the cells of
+       ``fakeram_256x64``, which has a typical view only
+   * - maximum transition
+     - 150 on data, 80 on clock paths
+   * - driving cell
+     - ``BUFx4_ASAP7_75t_L`` on every input, clocks included
+   * - load
+     - 10 fF on every output
+
+Port budgets
+------------
+
+A port budget is the time spent outside the level, given as the port's ``-max``
+delay. The ``-min`` delay is 0 on every port in both modes. Budgets count from
+the mean clock arrival at the level's registers, through ``at_mean_arrival``
+from the sign-off helper ``/opt/signoff/sdc.tcl``. The helper needs the clocks,
+case analysis, drivers and loads, so the budgets follow them in each file.
+Before the clock tree is built it returns the clock alone, and the flow reads
+the file again after clock tree synthesis so that the budgets count from the
+register nearest the mean arrival.
+
+.. list-table:: Engine, func mode
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - each way
+   * - fabric streams
+     - ``outer_*``, ``inner_*``
+     - ``core_clk``
+     - 500
+   * - result streams
+     - ``res0_*``, ``res1_*``
+     - ``core_clk``
+     - 555
+   * - AXI4-Lite
+     - ``s_axil_*``
+     - ``cfg_clk``
+     - 1000
+   * - scan and test
+     - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 0
+
+In func mode the scan ports carry nothing, because ``scan_en`` holds every scan
+flop on its functional input, and ``scan_en`` and ``test_mode`` are constants.
+Their budget of 0 keeps these paths timed without taking time from the lanes,
+whose scan pins lie up to 650 um from the west edge. ``rst_n`` and
+``cfg_rst_n`` have no budget, because they are asynchronous (see Exceptions).
+
+In shift mode every port but ``clk`` gets a quarter of the shift period, 2500
+each way against ``scan_clk``, at both levels. ``cfg_clk`` and the resets are
+included. ``cfg_clk`` reaches only the clock multiplexer there, which
+``test_mode`` holds on ``clk``, and the resets act through the synchronizers'
+bypass.
+
+Lane budgets
+------------
+
+The lane is placed eight times in two rows, with all its pins on the edge that
+faces the spine. Its budgets follow from what stands on the engine's side of
+each pin. The engine's share of a path is the clock skew between an engine
+register and the lane's mean arrival (up to 100 ps, the core skew allowed
+across the hierarchy), 50 ps clock-to-output of a launching register or 25 ps
+setup of a capturing one, the wire, any logic at the far end, and for a signal
+of ``cfg_clk`` the 25 ps between the clock ports. That need is rounded up with
+margin, more where the wire is long, and the lane keeps the rest of the
+1111 ps. The lane's own timing takes its uncertainty and derates out of its
+share.
+
+The wire delays are for repeated wires at the slow corner with 5% derate,
+timed as buffer chains with the platform's layer resistance and capacitance. A
+short wire beside the pins takes 40 ps with its buffer. The results run
+550 um on M6 over the lanes, with a ``BUFx8_ASAP7_75t_L`` in each channel, in
+300 ps. Configuration and status run 600 um along the spine on M4, with a
+``BUFx8_ASAP7_75t_L`` every 100 um, in 420 ps, and the scan pins up to 650 um
+in 450 ps.
+
+.. list-table:: Lane, func mode
+   :header-rows: 1
+
+   * - port group
+     - source or sink in the engine
+     - wire
+     - engine's need
+     - budget outside
+     - budget inside
+   * - ``outer_*`` and ``inner_*`` inputs
+     - stream slice output registers beside the pin edge
+     - under 50 um
+     - 190
+     - 300
+     - 811
+   * - ``outer_tready``, ``inner_tready``
+     - stream slice, where ready selects between its two entries (about 130
+       loads)
+     - under 50 um
+     - 285
+     - 500
+     - 611
+   * - ``rst_n``
+     - the lane's own reset register beside the pin edge
+     - under 50 um
+     - 190
+     - 300
+     - 811
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``
+     - transit slice at the merge
+     - up to 550 um
+     - 455
+     - 700
+     - 411
+   * - ``res_tready``
+     - ready register of the transit slice at the merge
+     - up to 550 um
+     - 450
+     - 500
+     - 611
+   * - ``cfg_*``
+     - configuration registers (``cfg_clk``) and command edge detectors
+       (``clk``) at the west edge
+     - up to 600 um
+     - 595
+     - 650
+     - 461
+   * - ``stat_*``
+     - read multiplexer and read data register (``cfg_clk``) at the west edge
+     - up to 600 um
+     - 630
+     - 750
+     - 361
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - engine ports at the west edge
+     - up to 650 um
+     - 570
+     - 650
+     - 461
+   * - ``scan_out``
+     - engine port at the west edge
+     - up to 650 um
+     - 570
+     - 750
+     - 361
+
+The lane times every port against ``core_clk``, including those that the
+engine launches or captures on ``cfg_clk``. A rising edge of ``cfg_clk`` is
+also one of ``clk``, so the setup and hold windows are the same, and the port
+skew between the clocks is part of the outside budget.
+
+Exceptions
+----------
+
+No multicycle path, false path between registers or clock group is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - constraint
+     - level and mode
+     - reason
+   * - ``test_mode`` 0
+     - both, func
+     - keeps ``cfg_clk`` on the configuration registers and the
+       synchronizers in the reset paths, and leaves the SRAMs' chip enables
+       to the logic
+   * - ``scan_en`` 0
+     - both, func
+     - holds every scan flop on its functional input and leaves each clock
+       gate to its enable
+   * - ``test_mode`` 1
+     - both, shift
+     - puts ``clk`` on the configuration registers, bypasses the reset
+       synchronizers and holds the SRAMs' chip enables low
+   * - ``scan_en`` 1
+     - both, shift
+     - selects the scan input of every scan flop and holds every clock gate
+       open
+   * - ``set_disable_timing`` from ``A2`` to ``Y`` of
+       ``u_cfg_clock_mux.u_select``
+     - engine, func
+     - The clock network of OpenSTA ignores case analysis, so ``core_clk``
+       would count as a second clock on every configuration register. The
+       arc is the ``clk`` input of the AND-OR cell in the clock multiplexer.
+   * - ``set_max_delay 1111 -ignore_clock_latency`` from ``rst_n``
+     - engine, func
+     - ``rst_n`` reaches only the first stage of its synchronizer, which then
+       sees a release within one ``clk`` cycle of the port
+   * - ``set_max_delay 2222 -ignore_clock_latency`` from ``cfg_rst_n``
+     - engine, func
+     - as for ``rst_n``, within one ``cfg_clk`` cycle
+   * - ``set_false_path -hold`` from ``rst_n`` and from ``cfg_rst_n``
+     - engine, func
+     - an asynchronous edge has no hold check, and the synchronizer takes
+       care of its timing
+
+The lane's ``rst_n`` is a synchronous input from an engine register and has an
+ordinary budget.
+
+Checks
+------
+
+Each file is read in OpenSTA against a trial synthesis netlist of its level,
+with ``check_setup -verbose``, a report of unconstrained endpoints and
+``report_clock_properties``. Three findings of these checks are expected.
+
+* In func mode at the engine, ``check_setup`` lists ``rst_n`` and
+  ``cfg_rst_n`` as inputs without an input delay and the first stage of each
+  synchronizer as an unconstrained endpoint. That is the form of an asynchronous input, whose
+  bound is its maximum delay.
+* In shift mode OpenSTA passes no rising edge through a clock gate whose
+  ``SE`` is held at 1, so a plain session leaves the registers behind clock
+  gates and the ports that they drive untimed. Sign-off times them.
+* Until the scan chains are stitched, ``scan_in`` drives nothing and
+  ``scan_out`` has no path.
