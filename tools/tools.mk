@@ -48,3 +48,23 @@ define lane_equivalence
 	cd $(LANE_EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.txt 2>&1 || { tail -20 run.txt; exit 1; }
 	grep -i verdict $(LANE_EQUIVALENCE_DIR)/run.txt | tee $(LANE_EQUIVALENCE_DIR)/verdict.txt
 endef
+
+# engine top
+define engine_synthesize
+	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
+	rm -rf $(ENGINE_DIR)/synth_stages
+	gatesyn tools/synth_engine.tcl > $(ENGINE_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -30 $(ENGINE_DIR)/logs/1_synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(ENGINE_DIR)/logs/1_synth.log
+endef
+
+ENGINE_PLACEMENT_OPTIONS = -random_seed 1
+ENGINE_REPAIR_OPTIONS = -case_ports
+
+# $(1) is the script under flow/, $(2) the log's name.
+define engine_layout
+	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
+	ENGINE_PLACEMENT_OPTIONS="$(ENGINE_PLACEMENT_OPTIONS)" ENGINE_REPAIR_OPTIONS="$(ENGINE_REPAIR_OPTIONS)" \
+	  laypnr -threads $(ENGINE_THREADS) -no_init -exit flow/$(1).tcl > $(ENGINE_DIR)/logs/$(2).log 2>&1 \
+	  || { tail -30 $(ENGINE_DIR)/logs/$(2).log; exit 1; }
+endef
