@@ -1,0 +1,133 @@
+set flow_dir [file dirname [file normalize [info script]]]
+set build_dir $::env(ENGINE_BUILD)
+set reports $build_dir/reports
+file mkdir $reports
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lef $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set slow_libs {}
+foreach group {AO INVBUF OA SIMPLE} {
+  lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_*.lib.gz]
+}
+lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set lane_lef $::env(LANE_LEF)
+set lane_lib_slow $::env(LANE_LIB_SLOW)
+
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set thread_count $::env(ENGINE_THREADS)
+
+# floorplan
+set lane_master smj_lane
+set lane_names {u_lane_0 u_lane_1 u_lane_2 u_lane_3 u_lane_4 u_lane_5 u_lane_6 u_lane_7}
+set lane_channel_max 10.0
+# least common multiple of the M3 and M5 pitches, so that the lanes' pins stay on the top's tracks
+set lane_x_grid 0.144
+set lane_halo 1.08
+set core_margin 1.08
+set west_column 20.0
+set east_column 15.0
+# The spine carries six result buses and about 80 configuration and status wires west of lanes 3 and 7.
+# Half of its M4 and M6 tracks are left to its own cells, a third of the lanes' M6 tracks is free, and 80% are used.
+set result_buses 6
+set result_bus_wires 196
+set config_wires 80
+set spine_through_share 0.5
+set lane_m6_free_share [expr {1.0 / 3}]
+set spine_track_use 0.8
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+# the reset synchronizers stay plain and on no chain
+set scan_plain {u_core_reset_sync.* u_cfg_reset_sync.*}
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M7}
+set pin_corner_space 2.16
+set pin_length 0.3
+
+# routing
+set signal_layers M1-M7
+set clock_layers M4-M7
+# M1 is mostly cell pins, so the global router counts half of its tracks
+set m1_route_adjustment 0.5
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 8.64
+set m9_strap_width 1.6
+set m9_strap_pitch 8.64
+
+# placement
+set place_density 0.55
+set global_placement_options [expr {[info exists ::env(ENGINE_PLACEMENT_OPTIONS)] ? $::env(ENGINE_PLACEMENT_OPTIONS) : ""}]
+set repair_design_options [expr {[info exists ::env(ENGINE_REPAIR_OPTIONS)] ? $::env(ENGINE_REPAIR_OPTIONS) : ""}]
+set region_density 0.6
+set dont_use_cells {
+  *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
+  DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*
+  DFFHQN* DFFLQN*
+}
+set scan_chains 12
+set scan_first_bit 32
+set scan_chain_limit 1000
+
+set_thread_count $thread_count
+
+proc read_engine_views {} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::lane_lef
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+  if {[file exists $::lane_lib_slow]} {
+    read_liberty $::lane_lib_slow
+  } else {
+    puts "Warning: no lane timing view at $::lane_lib_slow, so paths into and out of the lanes are not timed"
+  }
+}
+
+# x span of a lane's pins, in database units
+proc pin_span {lane patterns} {
+  set low {}
+  set high {}
+  foreach term [[[ord::get_db_block] findInst $lane] getITerms] {
+    set name [[$term getMTerm] getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set box [$term getBBox]
+        if {$low eq "" || [$box xMin] < $low} {
+          set low [$box xMin]
+        }
+        if {$high eq "" || [$box xMax] > $high} {
+          set high [$box xMax]
+        }
+      }
+    }
+  }
+  if {$low eq ""} {
+    fail "$lane has no pins named $patterns"
+  }
+  return [list $low $high]
+}
+
+proc fail {message} {
+  puts "Error: $message"
+  exit 1
+}
