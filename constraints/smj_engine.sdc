@@ -58,12 +58,12 @@ set_output_delay {*}$outside -max 555 $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # scan and test
-# In func mode the scan ports carry nothing and test_mode and scan_en are constants. They get no time outside, which keeps them timed without taking time from the lanes' budgets.
+# In func mode the scan ports carry nothing and test_mode and scan_en are constants. They get 50 ps outside, which keeps them timed without taking time from the lanes' budgets.
 set test_inputs [get_ports {scan_in scan_en test_mode}]
-set_input_delay {*}$outside -max 0 $test_inputs
+set_input_delay {*}$outside -max 50 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set test_outputs [get_ports scan_out]
-set_output_delay {*}$outside -max 0 $test_outputs
+set_output_delay {*}$outside -max 50 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
 
 # axi4-lite

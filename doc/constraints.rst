@@ -114,11 +114,11 @@ register nearest the mean arrival.
    * - scan and test
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - ``core_clk``
-     - 0
+     - 50
 
 In func mode the scan ports carry nothing, because ``scan_en`` holds every scan
 flop on its functional input, and ``scan_en`` and ``test_mode`` are constants.
-Their budget of 0 keeps these paths timed without taking time from the lanes,
+Their budget of 50 keeps these paths timed without taking time from the lanes,
 whose scan pins lie up to 650 um from the west edge. ``rst_n`` and
 ``cfg_rst_n`` have no budget, because they are asynchronous (see Exceptions).
 

@@ -1,0 +1,83 @@
+include = "signoff/smj_engine.limits.toml"
+design = "designs/smj_engine.json"
+
+[files]
+synth = "build/engine/1_synth.v"
+def = "build/engine/4_place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/smj_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/smj_engine_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "smj_lane"
+lef = "build/engine/lane_views/smj_lane.lef"
+gds = "build/lane/views/smj_lane.gds"
+lib = { slow = "build/engine/lane_views/smj_lane_SS.lib", typical = "build/engine/lane_views/smj_lane_TT.lib", fast = "build/engine/lane_views/smj_lane_FF.lib" }
+
+# clocks and resets have drivers and loads but no budget
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# In func mode the scan ports carry nothing and test_mode and scan_en are held by case analysis, so they take 50 ps outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+output_ns = [0.0, 0.050]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.050]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous board signals, synchronized on both edges by two registers of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift mode, where the tester holds both resets high"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement, and the RTL holds the scan ports only as stand-ins"
