@@ -1,0 +1,133 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below is
+a failing case worked through the plan, with the change that the plan took
+and the test or run in this repository that covers it. A second review of
+the plan, from the requirements and the plan alone, added the cases S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - An outer record meets a group whose inner source pauses mid-group.
+       If the bank went to the replayer only on the key change, latency
+       grew with the group and had no bound.
+     - The lane replays the records already written while the loader pauses,
+       then joins each further record as it arrives.
+     - pipeline model (the bank protocol, section Models); bench run
+       ``groups`` with a paused long group, held to the latency bound
+   * - R2
+     - serious
+     - A lane's tuples split over both result ports lose their order, and
+       ``tlast`` can come before the lane's last tuple.
+     - Lanes 0 to 3 go to ``res0`` and 4 to 7 to ``res1``, each port a round
+       robin.
+     - bench run ``backpressure``
+   * - R3
+     - serious
+     - Outer ends first while inner groups remain. Banks were returned only
+       when an outer head passed their key, so the join never ended.
+     - After the outer end every group retires and the inner rest drains
+       unstored. After the inner end, remaining outer records are unmatched.
+     - both models with either side ending first; bench run ``ends``
+   * - R4
+     - serious
+     - The next join's first inner record was loaded into a bank freed by the
+       current join and lost its match.
+     - Neither input takes a beat of the next join until both sides of the
+       current join have ended.
+     - bench run ``ends`` (back-to-back joins)
+   * - R5
+     - minor
+     - A bound on every tuple's latency cannot hold for the later tuples of a
+       replay.
+     - Latency is counted for a tuple whose lane holds no earlier tuple.
+     - figure ``lane_latency_cycles``
+   * - R6
+     - serious
+     - A divider of the core clock held in reset stopped ``cfg_clk`` and left
+       the configuration domain in a random state.
+     - ``cfg_clk`` is an input from the chip's clock generator, and both
+       clocks run during either reset.
+     - bench run ``resets``; four-state reset simulation
+   * - R7
+     - serious
+     - The divider's phase was invisible outside, so an AXI4-Lite master on
+       the opposite phase lost a core period.
+     - ``cfg_clk`` is a port, and the AXI4-Lite ports are timed against it.
+     - sign-off timing in ``func``; the early constraint check
+   * - R8
+     - serious
+     - A 48-bit counter read in two halves across a carry gave a mixed value.
+     - A snapshot copies all three counters of a lane into shadows in one
+       core cycle, and reads come from the shadows.
+     - bench run ``registers``
+   * - R9
+     - serious
+     - The spine had fewer horizontal tracks than wires.
+     - The merge sits under the result pins of lanes 3 and 7, and the spine
+       is about 45 um high.
+     - the top's global route with no overflow, in its run record
+   * - R10
+     - serious
+     - B0 transition and hold fixes on whole groups of uniform paths would
+       exceed the 4% change limit.
+     - The A0 flow repairs to 110 ps and a 10 ps hold margin, and repeaters
+       over lanes are sized for 110 ps.
+     - B0 readiness count on each routed database (not built yet)
+   * - R11
+     - serious
+     - A transit stage beside the lane made the grant a round trip across
+       the die in one cycle.
+     - A two-entry transit slice per lane sits at the merge with a registered
+       ready.
+     - the top's placed timing, in its run record
+   * - R12
+     - minor
+     - Refilling a retired bank in its retirement cycle puts about 600 loads
+       on the compare.
+     - SLVT is planned for the compare cone, and the refill stays.
+     - the lane's placed timing; figure ``lane_records_per_kcycle``
+   * - S1
+     - serious
+     - A join with an empty side could not be expressed, since every
+       ``tlast`` came with a record, so the lane waited for ever.
+     - Each input stream has ``tuser``, which marks a beat without a record.
+     - bench run ``ends`` (empty outer, empty inner, both empty)
+   * - S2
+     - serious
+     - ``tlast`` on a tuple and a separate end beat could not be told apart,
+       so a consumer could store a false row or drop a real one.
+     - Every join ends with one end beat that carries no tuple, and ``tlast``
+       is never set on a tuple.
+     - every bench run checks it
+   * - S3
+     - serious
+     - Skew between the ``clk`` and ``cfg_clk`` ports, which arises outside
+       the engine, had no allowance on the timed paths between them.
+     - The integration notes allow 25 ps between the two ports, and the
+       constraints add it to the uncertainty between the clocks.
+     - the constraints, section Clocks; sign-off timing
+   * - S4
+     - serious
+     - Asynchronous assertion of ``rst_n`` reached synchronous reset inputs
+       inside their setup window, so part of the logic cleared.
+     - Both edges of each reset are synchronized, and the minimum reset
+       length covers the added cycles.
+     - bench run ``resets``
+   * - S5
+     - serious
+     - The engine's IR-drop analysis might load the top grid without the
+       lanes' current.
+     - The sign-off takes each lane's power from its own run by default, and
+       the engine's run record must show the lanes in its total.
+     - the engine's IR-drop run (not built yet)

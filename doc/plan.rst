@@ -1,0 +1,811 @@
+Sort-merge join engine plan
+===========================
+
+The engine (``smj_engine``) joins two key-sorted record streams in each of
+eight lanes and merges the lanes' results onto two 192-bit result streams. It
+is built in ASAP7 for 900 MHz as two hardened levels. The lane (``smj_lane``)
+is laid out once and placed eight times. The engine top holds the lanes, a
+register slice for each of the sixteen fabric streams, the result merge and the
+AXI4-Lite configuration port. Everything seen at the ports and registers is
+specified in the interface specification, the hand-off of a group buffer bank
+between its owners in the group buffer bank protocol, and the timing of both
+levels in the timing constraints. This document describes the design as it is
+built, with its floorplan and clocking, and says where it differs from the
+architecture as first planned.
+
+Data flow
+---------
+
+Each lane takes an outer and an inner stream of 128-bit records (64-bit key,
+64-bit row ID), sorted by key. A stream slice in the top registers each stream
+beside the lane's pins. In the lane, the inner records of one key are written
+as a group into one of two SRAM banks. The head of the outer stream is compared
+with the key of the oldest stored group, and each outer record of that key
+replays the group from its bank, giving one tuple a cycle. The next group loads
+into the other bank meanwhile. Tuples and the end beat of each join pass through
+the lane's result FIFO to a transit slice at the merge. Lanes 0 to 3 are merged
+onto ``res0`` and lanes 4 to 7 onto ``res1``, each by round robin, and leave
+through an output slice at the east edge.
+
+Configuration comes in on ``cfg_clk`` through the AXI4-Lite slave. The
+configuration registers drive each lane's join type, command pulses and shadow
+counter access, and read back each lane's status and shadow words.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - registers
+   * - ``core_clk``
+     - ``clk``
+     - 1.111 ns
+     - lanes, stream slices, merge, reset fan-out, command edge detectors
+   * - ``cfg_clk``
+     - ``cfg_clk``
+     - 2.222 ns
+     - AXI4-Lite slave and configuration registers
+   * - ``scan_clk``
+     - ``clk``, shift mode
+     - 10 ns
+     - every scan flop
+
+``cfg_clk`` is ``clk`` divided by two in the chip's clock generator and is a
+port of the engine, so both clocks run during either reset. The two clocks are
+related, every path between them is timed, and no synchronizer stands between
+them. The clock multiplexer ``clock_mux`` is built from two kit cells
+(``INVx1_ASAP7_75t_L`` and ``AO22x1_ASAP7_75t_L``) so that synthesis cannot add
+a term that passes both clocks. In ``test_mode`` it puts ``clk`` on the
+configuration registers.
+
+Each reset is synchronized on both edges by two plain registers of its own
+clock in ``reset_sync``, so every register behind it sees a synchronous reset.
+``test_mode`` bypasses both synchronizers. The synchronized core reset fans out
+through registers placed near the logic that they reset: one for each lane,
+which drives the lane's ``rst_n`` pin, one for each lane's pair of stream
+slices, one for the merge and one for the command edge detectors. Every register
+that needs a reset takes it synchronously, because the ASAP7 scan flop has no
+reset pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - minimum low time
+   * - ``rst_n``
+     - ``core_clk``
+     - 8 ``clk`` cycles
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - 8 ``cfg_clk`` cycles
+   * - lane ``rst_n``
+     - ``core_clk``, synchronous
+     - 2 ``clk`` cycles
+
+The core reset reaches a lane's ``rst_n`` pin three ``clk`` edges after
+``rst_n`` falls at the port, through the two synchronizer stages and the fan-out
+register. The minimum of 8 cycles covers that path, the lane's own two cycles
+and a cycle that an asynchronous edge can lose in the synchronizer, with margin.
+The configuration reset has the two synchronizer stages alone. What a reset of
+one domain alone does at the ports is given in the interface specification,
+section Clocks and resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks timed
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``cfg_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``
+
+In shift mode ``test_mode`` also holds the chip enables of the SRAMs low, so
+that shifting leaves their contents alone. No capture mode is constrained.
+
+Lane
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - registers
+   * - ``lane_input`` (two)
+     - skid entry and head register of each input stream, registered
+       ``tready``
+     - 528
+   * - ``lane_compare``
+     - 64-bit three-way compare, the advance decision and the join state
+     - 7
+   * - ``group_loader``
+     - bank states, bank key and first-record registers, group counts, the
+       key of the oldest group, the overflow check
+     - 345
+   * - ``group_replayer``
+     - replay state, SRAM read address and the port of each bank
+     - 20
+   * - ``sram_256x64`` (four)
+     - wrapper of ``fakeram_256x64``, chip enable held low in ``test_mode``
+     -
+   * - ``lane_emitter``
+     - tuple register
+     - 195
+   * - ``result_fifo``
+     - result FIFO, whose head register drives the result pins
+     - 1,566
+   * - ``lane_counters``
+     - three 48-bit counters, their shadows, the shadow read register
+     - 323
+
+The register counts are those of the RTL at a FIFO depth of 8, and add up to
+the 2,984 registers of the lane's synthesis.
+
+Heads
+~~~~~
+
+Each input stream has a head register and one skid entry behind it. ``tready``
+is a register that is high only while the skid entry is empty, so a beat taken
+while the head is busy always finds the entry free. A beat with ``tuser`` and
+without ``tlast`` is taken and dropped at the port. A beat with ``tuser`` and
+``tlast`` reaches the head as an end marker without a record. After a side's
+``tlast`` beat has been taken, that input stays closed until the end beat of the
+join is issued. A halt drops ``tready`` in the cycle after it is detected, and
+the skid entry takes a beat that arrives in that cycle.
+The skid entry is clock-gated on the beat taken.
+
+Banks and loader
+~~~~~~~~~~~~~~~~
+
+A bank is two SRAMs of 256 words, one holding the keys and one the row IDs of
+a group. Its state (free, loading, full), key, first row ID and record count are
+registers of ``group_loader``. Both banks are written from the inner head, so
+one set of registers feeds the data pins of all four SRAMs. The loader starts a
+group in a free bank, appends records of the same key and completes the group
+on a record of another key or on the inner end. A bank that the oldest group
+retires in this cycle counts as free, so runs of unmatched inner keys are taken
+at one a cycle. The key of the oldest group is held in its own register
+(``group_key``), which the compare reads instead of the bank's key. The bank
+key registers take the inner head's key in every cycle in which the bank could
+take a new group, without waiting for the decision.
+
+When the 257th record of one key reaches the inner head before the outer side
+has ended, the loader raises the halt. After the outer side has ended, every
+group retires and the inner records are taken and dropped at one a cycle. The
+states and messages of the hand-off, with the decisions that the models forced,
+are in the group buffer bank protocol.
+
+Compare and the one-cycle decision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every cycle in which the result FIFO has a place, the lane is not halted and
+no replay runs, the compare makes one decision on the outer head against
+``group_key``. The outer record is unmatched (key below the group, or no group
+after the inner end), matched (key equal), or passes the group, which then
+retires if it is complete. The join ends when both sides have ended. The
+decision drives the pops of both heads, the loader's start in the retiring
+bank, the SRAM enables and the emitter.
+
+The decision must finish in one cycle, because the next decision compares the
+head that this one pops, and a pipelined compare would have to decide before
+knowing which head advances. The cone from the two 64-bit keys through the
+compare to the head loads, the loader's start and the SRAM enables is where SLVT
+cells were planned. The flow allows SLVT only in setup repair, which swaps the
+cells of failing paths, and then returns the SLVT cells with the most slack to
+LVT until the share is within 28%. The first lane placement met setup at the
+slow corner with 85.8 ps of slack on ideal clocks (73.2 ps after its trial
+global route), its worst path in the 48-bit counter increment, so no cell was
+swapped and the lane has no SLVT. Paths through the SRAMs are timed on their
+typical-only model with a 10% derate, so their slack is an estimate.
+
+Replay
+~~~~~~
+
+A matched outer record in an inner or left outer join gives tuple 0 from the
+bank's first-record register in the cycle of the decision. While idle, the
+replayer reads index 1 of a full oldest group whenever an outer record waits, so
+that tuple 1 follows from the SRAM without the compare on the read path. Each
+later tuple comes from the read of the cycle before, and the outer record pops
+with the last tuple. A replay stalled on the FIFO reads its index again, because
+the SRAM output is unknown after a cycle without a read. An outer record that
+meets a group still loading first replays the records already written, while
+the loader waits, and then joins each further inner record as it is written
+(the live join). Semi and anti joins decide from the compare alone and never
+replay.
+
+Emitter and result FIFO
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The emitter registers one tuple or end beat a cycle. Its data fields load in
+every cycle from sources chosen by the replay state alone, and the flag and end
+beat clear the fields on the way out, so the 192-bit register stays off the
+decision path. The result FIFO holds ``RESULT_FIFO_DEPTH`` beats, the head
+register included, and a beat goes straight to the head when nothing is stored.
+The place that the compare needs is a register computed from the FIFO count,
+the head and the emitter's beat, so no port handshake reaches the decision.
+Each storage entry and the head are clock-gated.
+
+Counters and halt
+~~~~~~~~~~~~~~~~~
+
+The match, outer and inner counters count at the lane (outer and inner when a
+record is taken, match when a matched outer record pops). Each has a shadow,
+which the top reads and writes one 32-bit word at a time over ``cfg_select``,
+``cfg_write``, ``cfg_write_data`` and ``stat_data``. ``stat_data`` returns the selected word two
+cycles after ``cfg_select``. The shadows are clock-gated, and their gate opens
+during reset so that they clear. The commands act as the interface
+specification, section Counters, requires.
+
+The halt register stops both inputs and every further decision. Tuples already
+queued still leave. ``stat_overflow`` is the halt register. The interface
+specification, section Group buffer and overflow halt, requires ``CLEAR_HALT`` to
+drain the rest of the halted join and then queue its end beat. The RTL of this
+revision does not drain. ``CLEAR_HALT`` on a halted lane clears the halt, busy
+and side-ended flags, frees both banks and empties both heads and skid entries,
+so a beat held there is lost and the rest of the halted join is taken as a new
+join. This is listed under Differences from the first plan.
+
+Engine top
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - registers
+   * - ``stream_slice`` (sixteen)
+     - two-entry register slice with registered ``tready``, one for each
+       fabric stream
+     - 4,208
+   * - ``result_merge``
+     - a two-entry transit slice for each lane at the merge, a round-robin
+       grant and a merge register for each port, and a two-entry output
+       slice for each port at the east edge
+     - 4,316
+   * - ``axil_slave``
+     - one AXI4-Lite access at a time, write first, address and data in
+       either order
+     - 78
+   * - ``engine_regs``
+     - address decode, ``CONFIG`` registers, command levels in the
+       configuration domain and their edge detectors in the core domain,
+       shadow access
+     - 208
+   * - core reset fan-out
+     - one register for each lane, for each lane's stream slices, for the
+       merge and for the edge detectors
+     - 18
+   * - ``reset_sync`` (two), ``clock_mux``
+     - reset synchronizers and the configuration clock multiplexer
+     - 4
+
+The top has 8,832 registers by count of the RTL, 8,828 of them on scan chains.
+Each port's grant is formed from the requests alone, starting after the last
+lane served. The merge sets bit 3 of ``res*_tuser`` from the port and bits 2 and
+1 from the lane within it, which together give the lane number.
+
+A command is written as a level in the configuration domain for one
+``cfg_clk`` cycle and becomes a one-cycle pulse at the lane through the edge
+detectors. A shadow access sets ``cfg_select``, waits one ``cfg_clk`` cycle and
+takes ``stat_data`` on the next. A shadow write merges the strobed bytes into
+the word read back and then pulses ``cfg_write``. The response follows one
+``cfg_clk`` cycle after any pulse, so the lane has acted before the master can
+issue its next access.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - level
+     - cycles
+   * - fabric stream slice head, beside the lane's pins
+     - top
+     - 1
+   * - lane input head (the skid entry is bypassed)
+     - lane
+     - 1
+   * - emitter, after the compare decision
+     - lane
+     - 1
+   * - result FIFO head at the lane's pins
+     - lane
+     - 1
+   * - transit slice head at the merge
+     - top
+     - 1
+   * - merge register
+     - top
+     - 1
+   * - output slice head at the east edge
+     - top
+     - 1
+   * - total, of the 10 allowed
+     -
+     - 7
+
+The table counts a tuple decided by its outer record against a stored group,
+and the live join, in which the inner record is written and its tuple issued in
+the same cycle. A tuple decided by an inner record that starts a group takes 8
+cycles, because the compare reads the group registers that the inner head loads.
+The compare retires one group a cycle, so each complete group that the outer key
+must pass first adds a cycle, and with two banks this count gives 9 at most.
+The bench figure ``lane_latency_cycles`` measures the latency.
+
+A lane takes one record or issues one tuple in each cycle. Every decision cycle
+pops an outer record, retires a group or issues tuple 0 of a replay, and the
+loader takes an inner record in the same cycle whenever it has a bank for it, a
+retiring one included. A replay of n records gives n tuples in n cycles, since tuple 0 comes
+from the first-record register and tuple 1 from the read made before the match.
+The FIFO's place register counts the emitter's beat, so with the result port
+always ready a depth of 4 keeps one beat a cycle. The stream, transit and output
+slices pass one beat a cycle with a registered ``tready``. Each result port
+therefore gives one tuple a cycle while any of its four lanes holds one, and the
+engine two a cycle with a busy lane on each port. The bench bounds are at least
+995 records and 995 tuples per 1,000 cycles for a lane and 1,995 tuples for the
+engine.
+
+Floorplan
+---------
+
+Lane size
+~~~~~~~~~
+
+The lane came out at 9,350 placed cells at its first placement, against the
+plan's estimate of 22,000. The flop count is close to the plan's, and the other
+cells at synthesis are about a quarter of the plan's figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - plan
+     - built
+   * - flops
+     - about 3,000
+     - 2,984
+   * - other cells at synthesis
+     - about 19,000
+     - 5,046
+   * - cell area, flops counted as scan flops
+     - near 2,800 um2
+     - 1,587.9 um2
+   * - SRAM area, four 16.72 by 42.0 um macros
+     - 2,810 um2
+     - 2,809.0 um2
+   * - core
+     - about 148 by 74 um
+     - 132.30 by 63.99 um
+   * - die
+     -
+     - 136.62 by 68.31 um
+
+The built figures are those of the first lane placement. Its cell count
+excludes taps and SRAMs and includes the buffers of placement repair.
+
+Lane outline
+~~~~~~~~~~~~
+
+The floorplan script sums the cell area of the scan-inserted netlist and the
+SRAMs and divides by the starting utilization of 52%. That gives a core of
+(1,587.9 + 2,809.0) / 0.52 = 8,455.6 um2. The die is exactly twice as wide as
+high, so its height H solves (2H - 2m)(H - 2m) = 8,455.6 with the core margin
+m = 2.16 um, which gives H = 68.27 um. The margin is the least common multiple
+of the row height (0.27 um) and the M4 pitch (0.048 um), so the SRAMs' M4 pins
+land on tracks. The core height is then rounded up to 237 rows, 63.99 um, and
+the die is 136.62 by 68.31 um with a core of 132.30 by 63.99 um. The starting
+utilization is 51.9%, and 54.0% after placement repair.
+
+SRAM banks
+~~~~~~~~~~
+
+The banks sit along the south edge, flush with the core, bank A in the west
+half and bank B in the east half. Each is a pair of SRAMs with a 12.96 um
+channel between them. The key SRAM is mirrored (``MY``) and the row ID SRAM is
+not (``R0``), so both pin edges face the channel. The 278 signal pins of a bank
+leave the channel northwards on M3 and M5, whose 48 tracks per um need 11.6 um
+at half use, and the channel is rounded up from that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - x of the west edge
+     - orientation
+   * - ``u_bank_a_key``
+     - 12.042 um
+     - ``MY``
+   * - ``u_bank_a_row``
+     - 41.722 um
+     - ``R0``
+   * - ``u_bank_b_key``
+     - 78.192 um
+     - ``MY``
+   * - ``u_bank_b_row``
+     - 107.872 um
+     - ``R0``
+
+Each bank is centred in its half of the core width (bank width 2 x 16.72 +
+12.96 = 46.40 um), which leaves 9.88 um to the core edge on either side and
+19.75 um between the banks. A 1.08 um halo (four rows) keeps cells clear of
+each SRAM. Above the SRAMs, 22 um of rows hold the compare, emitter, FIFO,
+counters and heads below the pin edge.
+
+The channel was planned to hold each bank's address and data registers. No
+register feeds one bank alone, because the data pins of all four SRAMs are
+driven from the inner head and the read address from one replay index, so the
+channels hold only wires.
+
+Lane pins
+~~~~~~~~~
+
+All 547 signal pins and the clock are on the north edge, alternating between M3
+and M5 and each snapped to its own layer's tracks. They run from 2.16 um inside
+the west core corner to 2.16 um inside the east one, 127.98 um for 548 slots, so
+adjacent pins are 0.234 um apart and pins on one layer 0.468 um apart. The clock
+takes the middle slot, where the top's clock tree reaches the lane from the
+spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group, west to east
+     - ports
+     - pins
+   * - outer input
+     - ``outer_tdata``, ``outer_tvalid``, ``outer_tlast``, ``outer_tuser``,
+       ``outer_tready``
+     - 132
+   * - inner input
+     - ``inner_*``, as outer
+     - 132
+   * - configuration
+     - ``rst_n``, ``cfg_join_type``, ``cfg_command``, ``cfg_select``,
+       ``cfg_write``, ``cfg_write_data``
+     - 43
+   * - status
+     - ``stat_data``, ``stat_busy``, ``stat_overflow``
+     - 34
+   * - scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 10
+   * - results
+     - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``,
+       ``res_tready``
+     - 196
+
+The results are at the east end, nearest the merge. The plan counted about 470
+stream pins and about 40 others at 0.3 um. The stream pins came out at 460, and
+the configuration, status and test pins at 87 because of the shadow access
+ports.
+
+Lane routing and the M6 reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane routes signals on M1 to M6. Every third M6 track is blocked for the
+lane in the bands between the M6 supply strap pairs, stopping 0.192 um short of
+each pair, and the same track index repeats over the die so that the top's
+buses run straight across the lane. The six strap pairs, 1.184 um wide at a
+10.8 um pitch, leave 7 bands. That reserves 304 of the 1,067 M6 tracks (28.5%),
+which is a third of the tracks that the straps and their clearance leave free.
+The lane's abstract leaves the reserved tracks open and obstructs each other M6
+track with a thin shape, so the top's wires on the reserved tracks need only
+the narrow spacing.
+
+Engine outline
+~~~~~~~~~~~~~~
+
+The lanes sit in two rows of four. Lanes 0 to 3 are in the upper row, mirrored
+about the x axis (``MX``), and lanes 4 to 7 in the lower row (``R0``), so every
+pin edge faces the spine between the rows. The figures below follow from the
+floorplan script and the lane's size. They are planning estimates until the
+engine's first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - derivation
+     - value
+   * - lane step
+     - lane width plus at most 10 um, rounded down to 0.144 um (the least
+       common multiple of the M3 and M5 pitches)
+     - 146.592 um
+   * - channel between lanes
+     - 146.592 - 136.62
+     - 9.972 um
+   * - west column
+     - configuration, clock multiplexer and reset synchronizers
+     - 20 um
+   * - east column
+     - output slices
+     - 15 um
+   * - spine
+     - track demand, below, rounded to the M6 grid
+     - 47.22 um
+   * - core
+     - the west column, four lane steps less one channel and the east column,
+       by two lanes and the spine rounded up to rows
+     - 611.496 by 183.870 um
+   * - die
+     - the core and a 1.08 um margin
+     - 613.656 by 186.030 um
+
+The spine carries six result buses of 196 wires and the configuration and
+status wires west of lanes 3 and 7, where the demand is highest. The script
+takes 80 configuration and status wires, as planned, for 1,256 in all. Half of
+the spine's M4 and M6 tracks are left to its own cells, which gives 0.5 x
+(1/0.048 + 1/0.064) = 18.23 tracks per um, and a third of the lanes' M6 tracks
+over both rows counts as free, 712 tracks. At 80% use the spine needs (1,256 /
+0.8 - 712) / 18.23 = 47.09 um.
+
+Two figures of the built lane make that spine tight. The lane reserves 304 M6
+tracks, so both rows give 608. The ports also give more wires at that cut than
+planned: 50 for each of lanes 3 and 7 (join type, command, write pulse, status
+word, busy, overflow, reset and scan data) and 37 shared ones (select, write
+data, ``scan_en``, ``test_mode``), 137 in all. With 1,313 wires on 1,469 tracks
+the use is 89%. The engine's first global route decides whether the spine must
+grow.
+
+Each lane's stream slices are placed in the spine beside its input pins, and
+the transit slices and merge of each port under the result pins of lanes 3 and
+7. The output slices are in the east column beside their port's pins, and the
+configuration in the west column. Soft blockages keep the top's logic out of
+the channels, which are left to repeaters.
+
+Engine pins
+~~~~~~~~~~~
+
+Each lane's fabric stream ports are on the die edge straight above (lanes 0 to
+3) or below (lanes 4 to 7) its own stream pins, in their order, on M7. Their
+wires cross the lane on M7 alone and are not buffered, since a buffer above a
+lane could only be legalized into a channel. ``res0`` leaves the upper half of
+the east edge and ``res1`` the lower half. AXI4-Lite, both clocks, both resets
+and the test ports enter on the west edge. East and west pins are on M4 and
+M6.
+
+Repeaters over the lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A wire over a lane can be repeated only in a channel, one lane step (146.6 um)
+apart. A ``BUFx8_ASAP7_75t_L`` driving 146.6 um of M6 to the next one gives
+82 ps at its input and 72 ps a stage at the slow corner, by the platform's M6
+resistance and capacitance without vias or coupling. That is under the B0 limit
+of 110 ps. A ``BUFx4_ASAP7_75t_L`` gives 113 ps, so the repeaters over lanes are
+``BUFx8`` or larger. These are planning estimates.
+
+Power
+-----
+
+The engine has one supply, ``VDD`` and ``VSS``. The static drop is at most 3%
+per rail at the slow corner (18.9 mV at 0.63 V), with each SRAM taken at 3 mW.
+Because the drops of the two levels add, 1% (6.3 mV) is the lane's, from its M6
+pins to its cells, and 2% (12.6 mV) the top's, from its M9 pins to the lanes'
+M6 pins. The engine's analysis takes each lane's power from the lane's own run.
+The SRAMs draw 12 mW a lane and 96 mW an engine at that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - use
+     - width
+     - pitch
+   * - lane
+     - M1
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - lane
+     - M5
+     - VDD and VSS straps over the core, 0.072 um apart
+     - 0.12 um
+     - 5.4 um
+   * - lane
+     - M5
+     - straps across the SRAMs' M4 supply bars
+     - 0.12 um
+     - 2.16 um
+   * - lane
+     - M6
+     - VDD and VSS straps, 0.096 um apart, which are the lane's supply pins
+     - 0.544 um
+     - 10.8 um
+   * - top
+     - M1, M2
+     - rails on the rows
+     - 0.018 um
+     - 0.54 um
+   * - top
+     - M7
+     - straps, landing on the lanes' M6 pins
+     - 0.544 um
+     - 10.8 um
+   * - top
+     - M8
+     - straps
+     - 1.6 um
+     - 8.64 um
+   * - top
+     - M9
+     - straps, which are the engine's supply pins
+     - 1.6 um
+     - 8.64 um
+
+The lane's rails join its M5 straps directly. The top's rails join its M7
+straps directly, because M4 to M6 in the spine are kept for the buses along it.
+The V6 cuts onto the lanes' pins use a 0.078 um pitch and the V8 cuts a
+0.114 um pitch, because the default pitches break the deck's spacing. The
+platform gives M8 and M9 no resistance, so the engine's drop estimate in the
+flow sets them from the extraction rules. No drop has been computed yet at
+either level.
+
+Test and clock gating
+---------------------
+
+Every register except the four synchronizer stages is a scan flop on a chain.
+Synthesis maps every flop to ``DFFHQN``, and the floorplan script swaps each for
+its ``SDFH`` twin, which has the same clock, data and ``QN`` pins. Chains are
+stitched after the first global placement of their level, at most 1,000 flops
+each. In the lane each chain takes a vertical strip, west to east, and runs down
+its west half and back up its east half, so that both ends lie near the north
+pins. ``SDFH`` has only ``QN``, so every flop inverts the chain once, and the
+stitching writes each flop's position and inversion from ``scan_in`` to a chain
+file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - scan flops
+     - flops a chain
+     - ports
+   * - lane
+     - 4
+     - 2,984
+     - 746, first lane placement
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - top
+     - 12
+     - 8,828 by RTL count
+     - about 736, estimate
+     - bits 43 to 32
+   * - engine
+     - 44
+     - 32,700
+     -
+     - ``scan_in[43:0]``, ``scan_out[43:0]``
+
+Lane ``k`` takes bits ``4k+3`` to ``4k`` of the engine's scan ports. The
+synchronizers are on no chain. Every clock gate is an ``ICGx1_ASAP7_75t_L``
+behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable, so every
+gate is open while shifting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clock gates
+     - what they gate
+   * - lane
+     - 15
+     - two skid entries, two sets of bank key and first-record registers,
+       seven FIFO entries and the FIFO head, three shadows
+   * - top
+     - 54
+     - head and skid entry of each of the 26 slices, the two merge registers
+   * - engine
+     - 174
+     -
+
+Sign-off levels and the B0 revision
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - locked limits
+   * - lane
+     - ``signoff/smj_lane.toml``
+     - ``signoff/smj_lane.limits.toml``
+   * - engine
+     - ``signoff/smj_engine.toml``
+     - ``signoff/smj_engine.limits.toml``
+
+A0 is signed off on its own limits: 5 ps hold uncertainty and 150 ps data
+transition. Its flow is to repair to the B0 transition of 110 ps and keep a
+10 ps hold margin, because whole groups of uniform paths (stream bits into the
+lanes, results into the transit slices, SRAM inputs) would otherwise move
+together past the B0 change limit. The B0 checks are to run on every routed A0
+database.
+
+The B0 revision is an ECO on the routed A0 database of each level. The clock
+tree, SRAMs, pins, power grid, outline and RTL are frozen. At most 4% of each
+level's cells may be added, resized or moved, which is 374 cells of the lane at
+its first placement count, and setup WNS stays non-negative. One script per
+level makes the change, its netlist is proved equivalent to the A0 netlist, and
+it is signed off again on the B0 limits (10 ps hold uncertainty, 110 ps data
+transition) through a variant of each configuration with a ``[frozen]`` table.
+
+The lane flow of this revision runs to placement and a trial global route. The
+clock tree, detailed routing, the 110 ps and 10 ps repair targets and the B0
+scripts are not written yet.
+
+Differences from the first plan
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - first plan
+     - built
+   * - input streams
+     - ``tdata``, ``tvalid``, ``tready``, ``tlast``
+     - a one-bit ``tuser`` as well, which marks a beat without a record
+   * - end of a join
+     - ``tlast`` on both inputs
+     - every join ends with one end beat, and ``tlast`` is never on a tuple
+   * - resets
+     - asserted asynchronously, released through a synchronizer
+     - both edges synchronized, minimum lengths of 8 cycles
+   * - lane configuration ports
+     - ``cfg_*`` in, ``stat_*`` out, about 40 pins with test
+     - ``cfg_command``, ``cfg_select``, ``cfg_write``, ``cfg_write_data``,
+       writable shadows and ``LOAD_COUNTERS``, 87 pins with test
+   * - scan chains
+     - four a lane, as many in the top as needed
+     - 44, 32 from the lanes and 12 in the top
+   * - clock multiplexer
+     - wrapper
+     - built from kit cells
+   * - ``CLEAR_HALT``
+     - not stated
+     - decided to drain the rest of the halted join, which the RTL does not
+       do yet (see Counters and halt)
+   * - lane size
+     - about 22,000 cells, core about 148 by 74 um
+     - 9,350 cells, core 132.30 by 63.99 um
+   * - lane pins
+     - about 510, about 0.3 um apart
+     - 548, 0.234 um apart
+   * - SLVT
+     - in the compare cone
+     - none at the first placement, which met setup in LVT
+   * - bank channel
+     - the bank's address and data registers
+     - wires only, since no register feeds one bank alone
+   * - SRAMs in shift mode
+     -
+     - chip enables held low by ``test_mode``
+   * - M6 reservation
+     - a third of the lane's M6 tracks
+     - 304 of 1,067 (28.5%), a third of those clear of the supply straps
+   * - spine
+     - about 45 um
+     - 47.22 um by the planned demand, at 89% use by the built one
+   * - engine die
+     - about 665 by 195 um
+     - 613.656 by 186.030 um
+   * - repeater spacing over lanes
+     - about 158 um
+     - 146.6 um
