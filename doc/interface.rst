@@ -185,11 +185,14 @@ inner record of one key reaches the head of the inner input, the lane halts.
 Both inputs then stop taking beats, no further tuple or end beat is queued,
 and the lane's ``overflow`` status bit is set. Tuples already queued still
 leave. A halted lane stays halted until its ``CLEAR_HALT`` command or a core
-reset. ``CLEAR_HALT`` discards the halted join (records in the input buffers
-and groups), sends no end beat for it, clears ``overflow`` and ``busy``, and
-lets the inputs take the first beat of a new join. Records taken after the
-outer side has ended are not grouped and cannot cause a halt. ``CLEAR_HALT``
-has no effect on a lane that is not halted.
+reset. ``CLEAR_HALT`` clears ``overflow`` and discards the halted join's
+stored groups and the records waiting in the lane. Each side that has not yet
+ended then takes and drops its beats up to and including its ``tlast`` beat,
+at one a cycle, without queuing tuples. The end beat of the halted join is
+then queued as for any join, and the next join starts. The fabric therefore
+goes on sending the halted join to its end, and needs no flush. Records taken
+after the outer side has ended are not grouped and cannot cause a halt.
+``CLEAR_HALT`` has no effect on a lane that is not halted.
 
 Rate and latency
 ----------------
@@ -318,8 +321,8 @@ word aligned, and ``awaddr`` and ``araddr`` bits 1:0 are ignored. Lane ``k``
 
 Unused bits read 0 and ignore writes. A write changes only the bytes whose
 ``wstrb`` bit is set. ``busy`` is set when either input of the lane takes the
-first beat of a join, and is cleared when the join's end beat is queued or by
-``CLEAR_HALT``. ``overflow`` is the halt described above.
+first beat of a join, and is cleared when the join's end beat is queued.
+``overflow`` is the halt described above.
 
 A read of an address that holds no register returns zero with ``SLVERR``. A
 write to such an address changes nothing and responds ``SLVERR``. Writes to
