@@ -199,7 +199,7 @@ Rate and latency
 
 Without backpressure, a lane takes one record or queues one tuple in each
 cycle, and the engine gives up to two tuples a cycle. The lane's result FIFO
-holds ``RESULT_FIFO_DEPTH`` tuples, eight by default (four to ten accepted).
+holds ``RESULT_FIFO_DEPTH`` tuples, ten in this build (four to ten accepted).
 
 Latency is counted for each tuple whose lane holds no earlier tuple of any
 join when the last record that decides the tuple is taken at the engine's

@@ -11,11 +11,11 @@ package smj_pkg;
   localparam int TOP_SCAN_CHAINS = 12;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
-  // result fifo depth, chosen from trial synthesis within 4 to 10
+  // result fifo depth within 4 to 10, set to 10 because the lane stays far below its planned 22,000 cells
 `ifdef SMJ_RESULT_FIFO_DEPTH
   localparam int RESULT_FIFO_DEPTH = `SMJ_RESULT_FIFO_DEPTH;
 `else
-  localparam int RESULT_FIFO_DEPTH = 8;
+  localparam int RESULT_FIFO_DEPTH = 10;
 `endif
 
   localparam int GROUP_RECORDS = 256;
