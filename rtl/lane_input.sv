@@ -97,6 +97,6 @@ module lane_input
     end
   end
 
-  no_beat_into_full_skid: assert property (@(posedge clk) disable iff (!rst_n) !(beat_taken && skid_valid));
+  no_beat_into_full_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_taken && skid_valid));
 
 endmodule
