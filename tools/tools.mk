@@ -19,12 +19,18 @@ endef
 # Without the second, repair leaves every scan enable on the one scan_en net.
 LANE_PLACEMENT_OPTIONS = -random_seed 7
 LANE_REPAIR_OPTIONS = -case_ports
+# The skew bound of the tree and hold repair of the missing ends alone are laypnr's own options too.
+# Without the bound the tree builder may spend skew on late paths, where sign-off holds port registers to 30 ps of the mean.
+# Without the second, each repair after the tree pads again every end near the margin, some hundreds of buffers a stage.
+LANE_CLOCK_TREE_OPTIONS = -max_skew 30
+LANE_HOLD_OPTIONS = -hold_missed_only
 
 # $(1) is the script under flow/, $(2) the log's name.
 define lane_layout
 	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
-	LANE_BUILD_DIR=$(LANE_DIR) LANE_SDC=$(LANE_SDC) \
+	LANE_BUILD_DIR=$(LANE_DIR) LANE_SDC=$(LANE_SDC) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) \
 	  LANE_PLACEMENT_OPTIONS="$(LANE_PLACEMENT_OPTIONS)" LANE_REPAIR_OPTIONS="$(LANE_REPAIR_OPTIONS)" \
+	  LANE_CLOCK_TREE_OPTIONS="$(LANE_CLOCK_TREE_OPTIONS)" LANE_HOLD_OPTIONS="$(LANE_HOLD_OPTIONS)" \
 	  laypnr -threads $(LANE_THREADS) -no_init -exit flow/$(1).tcl > $(LANE_DIR)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(LANE_DIR)/logs/$(2).log; exit 1; }
 endef
@@ -60,11 +66,14 @@ endef
 
 ENGINE_PLACEMENT_OPTIONS = -random_seed 1
 ENGINE_REPAIR_OPTIONS = -case_ports
+ENGINE_CLOCK_TREE_OPTIONS =
+ENGINE_HOLD_OPTIONS = -hold_missed_only
 
 # $(1) is the script under flow/, $(2) the log's name.
 define engine_layout
 	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
 	ENGINE_PLACEMENT_OPTIONS="$(ENGINE_PLACEMENT_OPTIONS)" ENGINE_REPAIR_OPTIONS="$(ENGINE_REPAIR_OPTIONS)" \
+	  ENGINE_CLOCK_TREE_OPTIONS="$(ENGINE_CLOCK_TREE_OPTIONS)" ENGINE_HOLD_OPTIONS="$(ENGINE_HOLD_OPTIONS)" \
 	  laypnr -threads $(ENGINE_THREADS) -no_init -exit flow/$(1).tcl > $(ENGINE_DIR)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(ENGINE_DIR)/logs/$(2).log; exit 1; }
 endef
