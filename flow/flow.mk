@@ -4,6 +4,7 @@ lane_default_goal := $(.DEFAULT_GOAL)
 LANE_DIR = build/lane
 LANE_RTL = $(filter %.sv %.v,$(shell cat rtl/lane.f))
 LANE_SDC = constraints/smj_lane.sdc
+LANE_SHIFT_SDC = constraints/smj_lane_shift.sdc
 LANE_COMMON = flow/lane_settings.tcl flow/lane_checks.tcl
 
 # Each stage restarts when the content of its inputs changes, not their dates: a stamp holds their sums and is rewritten only when these differ.
@@ -13,6 +14,11 @@ lane_inputs_floorplan = $(LANE_DIR)/1_synth.odb flow/lane_floorplan.tcl flow/sca
 lane_inputs_pdn = $(LANE_DIR)/2_floorplan.odb flow/lane_pdn.tcl $(LANE_COMMON)
 lane_inputs_place = $(LANE_DIR)/3_pdn.odb $(LANE_SDC) flow/lane_place.tcl flow/scan_stitch.tcl flow/lane_picture.py \
   tools/tools.mk $(LANE_COMMON)
+lane_inputs_cts = $(LANE_DIR)/4_place.odb $(LANE_SDC) flow/lane_cts.tcl flow/lane_timing.tcl tools/tools.mk $(LANE_COMMON)
+lane_inputs_route = $(LANE_DIR)/5_cts.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane_route.tcl flow/lane_timing.tcl tools/tools.mk \
+  $(LANE_COMMON)
+lane_inputs_final = $(LANE_DIR)/6_route.odb $(LANE_SDC) flow/lane_final.tcl flow/lane_timing.tcl $(LANE_COMMON)
+lane_inputs_gds = $(LANE_DIR)/7_final.def flow/lane_gds.py flow/lane_picture.py
 lane_inputs_equivalence = $(LANE_DIR)/4_place_equivalence.v $(LANE_RTL) $(LANE_EQUIVALENCE_JOB)
 
 $(LANE_DIR)/stamps/%.sum: FORCE
@@ -24,6 +30,10 @@ $(LANE_DIR)/stamps/link.sum: $(LANE_DIR)/1_synth.v
 $(LANE_DIR)/stamps/floorplan.sum: $(LANE_DIR)/1_synth.odb
 $(LANE_DIR)/stamps/pdn.sum: $(LANE_DIR)/2_floorplan.odb
 $(LANE_DIR)/stamps/place.sum: $(LANE_DIR)/3_pdn.odb
+$(LANE_DIR)/stamps/cts.sum: $(LANE_DIR)/4_place.odb
+$(LANE_DIR)/stamps/route.sum: $(LANE_DIR)/5_cts.odb
+$(LANE_DIR)/stamps/final.sum: $(LANE_DIR)/6_route.odb
+$(LANE_DIR)/stamps/gds.sum: $(LANE_DIR)/7_final.odb
 $(LANE_DIR)/stamps/equivalence.sum: $(LANE_DIR)/4_place.odb
 
 $(LANE_DIR)/1_synth.v: $(LANE_DIR)/stamps/synth.sum
@@ -43,13 +53,32 @@ $(LANE_DIR)/4_place.odb: $(LANE_DIR)/stamps/place.sum
 	LANE_BUILD_DIR=$(LANE_DIR) klayout -zz -r flow/lane_picture.py > $(LANE_DIR)/logs/4_picture.log 2>&1 \
 	  || { tail -20 $(LANE_DIR)/logs/4_picture.log; exit 1; }
 
+$(LANE_DIR)/5_cts.odb: $(LANE_DIR)/stamps/cts.sum
+	$(call lane_layout,lane_cts,5_cts)
+
+$(LANE_DIR)/6_route.odb: $(LANE_DIR)/stamps/route.sum
+	$(call lane_layout,lane_route,6_route)
+
+$(LANE_DIR)/7_final.odb: $(LANE_DIR)/stamps/final.sum
+	$(call lane_layout,lane_final,7_final)
+
+# The GDS merges the kit's cell layouts into the routed DEF, with the SRAM left as a black box.
+$(LANE_DIR)/7_final.gds: $(LANE_DIR)/stamps/gds.sum
+	LANE_BUILD_DIR=$(LANE_DIR) klayout -zz -r flow/lane_gds.py > $(LANE_DIR)/logs/7_gds.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/logs/7_gds.log; exit 1; }
+	LANE_BUILD_DIR=$(LANE_DIR) LANE_PICTURE_STAGE=7_final klayout -zz -r flow/lane_picture.py \
+	  > $(LANE_DIR)/logs/7_picture.log 2>&1 || { tail -20 $(LANE_DIR)/logs/7_picture.log; exit 1; }
+
 $(LANE_DIR)/equivalence/verdict.txt: $(LANE_DIR)/stamps/equivalence.sum
 	$(lane_equivalence)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-equivalence lane-floorplan-check FORCE
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-equivalence lane-floorplan-check FORCE
 lane-synth: $(LANE_DIR)/1_synth.odb
 lane-floorplan: $(LANE_DIR)/3_pdn.odb
 lane-place: $(LANE_DIR)/4_place.odb
+lane-cts: $(LANE_DIR)/5_cts.odb
+lane-route: $(LANE_DIR)/6_route.odb
+lane-final: $(LANE_DIR)/7_final.gds
 lane-equivalence: $(LANE_DIR)/equivalence/verdict.txt
 
 lane-floorplan-check: $(LANE_DIR)/4_place.odb

@@ -3,6 +3,7 @@ import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/lef/"
 build_dir = os.environ["LANE_BUILD_DIR"]
+stage = os.environ.get("LANE_PICTURE_STAGE", "4_place")
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.macro_resolution_mode = 1
@@ -15,8 +16,13 @@ options.lefdef_config.lef_files = [
 options.lefdef_config.read_lef_with_def = False
 
 view = pya.LayoutView()
-view.load_layout(build_dir + "/4_place.def", options, True)
-view.max_hier()
+view.load_layout(build_dir + "/" + stage + ".def", options, True)
+if stage == "4_place":
+    view.max_hier()
+else:
+    # Fillers would cover the wires, so a routed lane shows its own shapes and no cell below it.
+    view.max_hier_levels = 1
+    view.set_config("cell-box-visible", "false")
 view.zoom_fit()
 view.set_config("background-color", "#ffffff")
-view.save_image(build_dir + "/4_place.png", 1000, 500)
+view.save_image(build_dir + "/" + stage + ".png", 1000, 500)

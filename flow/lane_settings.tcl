@@ -103,6 +103,26 @@ set dont_use_cells {
   DFFHQN* DFFLQN*
 }
 
+# clock tree
+# Clock wires are estimated as M5 (19 ohm/um), since the platform's 51 ohm/um overstates the tree's delay.
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_tree_options [expr {[info exists ::env(LANE_CLOCK_TREE_OPTIONS)] ? $::env(LANE_CLOCK_TREE_OPTIONS) : ""}]
+set sram_clock_pin clk
+
+# repair after the tree
+# Repair aims at the B0 revision's transition and hold margin. The SDC keeps its own limit of 150 ps.
+set repair_max_transition 110
+set hold_margin 10
+set hold_repair_options [expr {[info exists ::env(LANE_HOLD_OPTIONS)] ? $::env(LANE_HOLD_OPTIONS) : ""}]
+set port_buffer BUFx2_ASAP7_75t_L
+# test inputs that both modes hold by case analysis
+set case_ports {scan_en test_mode}
+
+# detailed routing
+set route_seed 7
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 set_thread_count $thread_count
 
 proc read_lane_views {} {
@@ -112,6 +132,20 @@ proc read_lane_views {} {
   }
   foreach lib $::slow_libs {
     read_liberty $lib
+  }
+}
+
+# Both corners in one session, for repair and reports after the tree.
+# The SRAM has only a typical view, which stands in at both corners.
+proc read_lane_corners {} {
+  define_corners ss ff
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff [string map {_SS_ _FF_} $lib]
   }
 }
 

@@ -3,7 +3,8 @@ design = "designs/smj_lane.json"
 
 [files]
 synth = "build/lane/1_synth.v"
-def = "build/lane/4_place.def"
+def = "build/lane/7_final.def"
+gds = "build/lane/7_final.gds"
 
 [[mode]]
 name = "func"
