@@ -57,7 +57,8 @@
       "+test=backpressure",
       "+test=registers",
       "+test=counters",
-      "+test=resets"
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",

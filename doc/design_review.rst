@@ -6,6 +6,7 @@ it and were given only the requirements and the plan. Each finding below is
 a failing case worked through the plan, with the change that the plan took
 and the test or run in this repository that covers it. A second review of
 the plan, from the requirements and the plan alone, added the cases S1 to S5.
+The testbench found S6 against the interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +132,13 @@ the plan, from the requirements and the plan alone, added the cases S1 to S5.
      - The sign-off takes each lane's power from its own run by default, and
        the engine's run record must show the lanes in its total.
      - the engine's IR-drop run (not built yet)
+   * - S6
+     - minor
+     - A second outer record of a key meets a group whose inner source has
+       paused. Its tuples must follow every tuple of the first outer record,
+       so they wait for the record that ends the group, and a latency counted
+       from the second outer record alone exceeded 10 cycles.
+     - The latency definition counts, among a tuple's deciding records, those
+       of every earlier tuple of the lane. The first outer record still gets
+       its tuples without waiting for the end of the group.
+     - bench run ``latency``

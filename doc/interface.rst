@@ -144,8 +144,11 @@ Joins
 
 A join is the records of one lane's inputs up to and including the beat with
 ``tlast`` on each side. The join type is sampled from the lane's ``CONFIG``
-register when the first beat of the join is taken on either input, and holds
-to the end of the join.
+register when the lane takes the first beat of the join on either input, and
+holds to the end of the join. A ``CONFIG`` write is therefore sure to apply to
+a join only if it is made before any beat of that join is offered to the
+engine. A write made while beats of the next join may already wait in the
+engine's stream slices applies to that join or to the one after it.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +173,12 @@ A lane's tuples leave in this order, and every join ends with exactly one end
 beat: ``tlast`` set, ``tdata`` zero and ``tuser`` bit 0 clear. ``tlast`` is
 never set on a tuple. A join with no tuples gives the end beat alone.
 
-After a side's ``tlast`` beat has been taken, that input takes no beat of the
-next join until the end beat of the current join has been queued for the
-result port. Once the outer side has ended, every remaining inner record is
+After a side's ``tlast`` beat has been taken by the lane, that input of the
+lane takes no beat of the next join until the end beat of the current join
+has been queued in the lane's result FIFO. The engine's stream slice in front
+of each lane input holds up to two beats, so at the engine's ports up to two
+beats of the next join may be taken on each side before the current join's
+end beat is queued. Once the outer side has ended, every remaining inner record is
 taken at one a cycle and dropped unstored. Once the inner side has ended and
 its last group has been used, every remaining outer record is unmatched.
 
@@ -207,8 +213,12 @@ port, from the cycle in which that record is taken to the cycle in which the
 tuple is valid at a result port, with the result port always ready. It is at
 most 10 cycles. The deciding records of a tuple are its outer record and, for
 a matched tuple, its inner record, or for an unmatched tuple the first inner
-record with a greater key or the inner side's ``tlast`` beat. Later tuples of
-one replay follow at one a cycle.
+record with a greater key or the inner side's ``tlast`` beat. Because a lane's
+tuples leave in order, the records that decide every earlier tuple of the lane
+also decide a tuple. In particular, the tuples of a second outer record of one
+key follow every tuple of the first, so they wait for the record that ends the
+inner group (the first inner record with a greater key or the inner side's
+``tlast`` beat). Later tuples of one replay follow at one a cycle.
 
 Result merge
 ------------

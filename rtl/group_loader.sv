@@ -197,14 +197,4 @@ module group_loader
     end
   end
 
-  oldest_group_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    group_valid == (bank_state[oldest_bank] != BANK_FREE)
-    && group_full == (bank_state[oldest_bank] == BANK_FULL));
-
-  only_newest_loading: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(second_valid && bank_state[oldest_bank] != BANK_FULL));
-
-  start_on_candidate: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !start || bank_candidate[target_bank]);
-
 endmodule

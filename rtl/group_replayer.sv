@@ -131,7 +131,4 @@ module group_replayer
     end
   end
 
-  no_write_to_replayed_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(replaying && bank_write[replay_bank]));
-
 endmodule

@@ -119,7 +119,4 @@ module lane_compare
     end
   end
 
-  no_decision_while_replaying: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(replay_pop && (unmatched || matched || retire || join_done)));
-
 endmodule

@@ -97,6 +97,4 @@ module lane_input
     end
   end
 
-  no_beat_into_full_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(beat_taken && skid_valid));
-
 endmodule

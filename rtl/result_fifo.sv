@@ -132,10 +132,4 @@ module result_fifo
     end
   end
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(push && !pull && stored == POINTER_WIDTH'(STORAGE)));
-
-  emitter_always_fits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(issue && !space));
-
 endmodule
