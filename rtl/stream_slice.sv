@@ -19,11 +19,13 @@ module stream_slice #(
   output logic [USER_WIDTH-1:0] out_tuser
 );
 
-  localparam int ENTRY_WIDTH = DATA_WIDTH + USER_WIDTH + 1;
+  localparam int ENTRY_WIDTH = DATA_WIDTH + USER_WIDTH;
 
   logic [ENTRY_WIDTH-1:0] in_entry;
   logic [ENTRY_WIDTH-1:0] head_entry;
   logic [ENTRY_WIDTH-1:0] skid_entry;
+  logic                   head_last;
+  logic                   skid_last;
   logic                   head_valid;
   logic                   skid_valid;
   logic                   ready;
@@ -36,7 +38,7 @@ module stream_slice #(
   logic                   head_clk;
   logic                   skid_clk;
 
-  assign in_entry = {in_tlast, in_tuser, in_tdata};
+  assign in_entry = {in_tuser, in_tdata};
   assign in_taken = in_tvalid & ready;
   assign head_free = !head_valid | out_tready;
 
@@ -48,15 +50,26 @@ module stream_slice #(
   assign skid_valid_next = head_free ? 1'b0 : (skid_valid | in_taken);
 
   // ready is its own register, so that it is low during reset
+  // tlast is kept apart from the gated entries and reset, so that it is never unknown at the port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
       ready <= 1'b0;
+      head_last <= 1'b0;
     end else begin
       head_valid <= head_valid_next;
       skid_valid <= skid_valid_next;
       ready <= !skid_valid_next;
+      if (head_load) begin
+        head_last <= skid_valid ? skid_last : in_tlast;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_last <= in_tlast;
     end
   end
 
@@ -85,6 +98,7 @@ module stream_slice #(
 
   assign in_tready = ready;
   assign out_tvalid = head_valid;
-  assign {out_tlast, out_tuser, out_tdata} = head_entry;
+  assign out_tlast = head_last;
+  assign {out_tuser, out_tdata} = head_entry;
 
 endmodule
