@@ -66,7 +66,9 @@ if {$missed > 0} {
   set_max_transition $repair_max_transition [current_design]
   set before [llength [get_cells *]]
   global_route -start_incremental
+  unset_dont_use $hold_buffer_cells
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  set_dont_use $hold_buffer_cells
   detailed_placement
   global_route -end_incremental
   set added [expr {[llength [get_cells *]] - $before}]
