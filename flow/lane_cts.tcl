@@ -15,29 +15,6 @@ set_dont_use *_ASAP7_75t_SL
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# port buffers
-# Sign-off wants a buffer or an inverter between each port and the logic, where repair left none.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port || $net eq "NULL"} {
-    continue
-  }
-  set masters [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}]
-  if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV)}]] == 0} {
-    continue
-  }
-  set port [get_ports [$bterm getName]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_buffer
-  } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_buffer
-  }
-  incr port_buffers
-}
-detailed_placement
-puts "Port buffers: $port_buffers ports buffered"
-
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {

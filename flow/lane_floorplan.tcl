@@ -67,9 +67,14 @@ set bank_width [expr {2.0 * $sram_width + $bank_channel}]
 set core_left $margin
 set core_bottom $margin
 set grid [expr {round($site_width * $dbu)}]
+# Each channel is centred between two pairs of M5 supply straps, so that both pairs clear the halos.
+# A channel half a strap step off kept one full-height VDD strap, and the rows beside the halo drew their current along M1 from one side.
+set strap_pair_centre [expr {$core_left + $m5_strap_offset + ($m5_strap_width + $m5_strap_spacing) / 2.0}]
 set bank 0
 foreach pair $sram_banks {
   set centre [expr {$core_left + (2 * $bank + 1) * $core_width / (2.0 * [llength $sram_banks])}]
+  set step [expr {round(($centre - $strap_pair_centre) / $m5_strap_pitch - 0.5)}]
+  set centre [expr {$strap_pair_centre + ($step + 0.5) * $m5_strap_pitch}]
   set west_x [expr {round(($centre - $bank_width / 2.0) * $dbu / $grid) * $grid / double($dbu)}]
   set east_x [expr {$west_x + $sram_width + $bank_channel}]
   set west_inst [find_sram [lindex $pair 0]]

@@ -12,11 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid, with its M6 straps as the lane's supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing \
   -pitch $m5_strap_pitch -offset $m5_strap_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
   -pitch $m6_strap_pitch -offset $m6_strap_offset
-add_pdn_connect -grid core -layers {M1 M5}
+# The M1 rails reach the M5 straps through M2 rails. A via stack from M1 straight to M5 ends its V1s in 2 nm of M2,
+# and the kit's deck then wants 30 nm between them and the V1s of scan flops and router vias beside the rail.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM supply pins are horizontal M4 bars across the macro, crossed here by M5 straps.

@@ -20,6 +20,29 @@ global_connect
 global_placement -timing_driven -skip_initial_place -density $place_density {*}$global_placement_options
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
+
+# port buffers
+# Sign-off wants a buffer or an inverter between each port and the logic, where repair left none.
+set block [ord::get_db_block]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port || $net eq "NULL"} {
+    continue
+  }
+  set masters [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}]
+  if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV)}]] == 0} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_buffer
+  } else {
+    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_buffer
+  }
+  incr port_buffers
+}
+puts "Port buffers: $port_buffers ports buffered"
 global_connect
 detailed_placement
 

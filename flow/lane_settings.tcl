@@ -96,6 +96,7 @@ set place_density 0.62
 set global_placement_options [expr {[info exists ::env(LANE_PLACEMENT_OPTIONS)] ? $::env(LANE_PLACEMENT_OPTIONS) : ""}]
 set repair_design_options [expr {[info exists ::env(LANE_REPAIR_OPTIONS)] ? $::env(LANE_REPAIR_OPTIONS) : ""}]
 set slvt_cap 0.28
+set port_buffer BUFx2_ASAP7_75t_L
 # Once the flops are swapped, repair keeps to scan flops, so no plain flop can return.
 set dont_use_cells {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
@@ -116,7 +117,6 @@ set sram_clock_pin clk
 set repair_max_transition 110
 set hold_margin 10
 set hold_repair_options [expr {[info exists ::env(LANE_HOLD_OPTIONS)] ? $::env(LANE_HOLD_OPTIONS) : ""}]
-set port_buffer BUFx2_ASAP7_75t_L
 # test inputs that both modes hold by case analysis
 set case_ports {scan_en test_mode}
 
