@@ -1,0 +1,4 @@
++incdir+tb
+model/smj_model_pkg.sv
+tb/smj_bench_pkg.sv
+tb/smj_engine_tb.sv

@@ -1,0 +1,3 @@
+tb/fakeram_256x64.sv
+tb/icg_cell.sv
+tb/logic_cells.sv
