@@ -184,7 +184,7 @@ is longer than 1,000 flops.
      - flops a chain
    * - 0 to 31
      - lanes, four each
-     - 746, from the first lane placement
+     - 841 to 844, from run lane-route-2
    * - 32 to 43
      - top
      - about 736, an estimate from the 8,828 scan flops of the RTL until the
@@ -297,9 +297,3 @@ sending the halted join to its end. That end beat looks like any other, so
 software that has read ``overflow`` set marks the lane's open join as failed and
 discards that lane's tuples up to and including its next end beat.
 
-The RTL of this revision does not yet drain after ``CLEAR_HALT`` (the engine
-plan, section Counters and halt). It clears the halt and empties the lane's
-heads, so a beat held there is lost and the rest of the halted join is joined
-as a new one. Until the drain is built, the beats that follow ``CLEAR_HALT`` on
-that lane cannot be trusted, and only a core reset returns the lane to a known
-join boundary.

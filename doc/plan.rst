@@ -151,7 +151,8 @@ Lane
      - 323
 
 The register counts are those of the RTL at a FIFO depth of 8, and add up to
-the 2,984 registers of the lane's synthesis.
+the 2,984 registers of the lane's synthesis in run lane-place-1. At the chosen
+depth of 10 the FIFO holds 1,955 and the lane 3,373 (run lane-route-1).
 
 Heads
 ~~~~~
@@ -204,10 +205,10 @@ knowing which head advances. The cone from the two 64-bit keys through the
 compare to the head loads, the loader's start and the SRAM enables is where SLVT
 cells were planned. The flow allows SLVT only in setup repair, which swaps the
 cells of failing paths, and then returns the SLVT cells with the most slack to
-LVT until the share is within 28%. The first lane placement met setup at the
-slow corner with 85.8 ps of slack on ideal clocks (73.2 ps after its trial
-global route), its worst path in the 48-bit counter increment, so no cell was
-swapped and the lane has no SLVT. Paths through the SRAMs are timed on their
+LVT until the share is within 28%. The first lane placement (run lane-place-1)
+met setup at the slow corner with 85.8 ps of slack on ideal clocks, its worst
+path in the 48-bit counter increment, and the routed lane signed off with
+88.6 ps (run lane-route-2), so no cell was swapped and the lane has no SLVT. Paths through the SRAMs are timed on their
 typical-only model with a 10% derate, so their slack is an estimate.
 
 Replay
@@ -251,11 +252,10 @@ specification, section Counters, requires.
 The halt register stops both inputs and every further decision. Tuples already
 queued still leave. ``stat_overflow`` is the halt register. The interface
 specification, section Group buffer and overflow halt, requires ``CLEAR_HALT`` to
-drain the rest of the halted join and then queue its end beat. The RTL of this
-revision does not drain. ``CLEAR_HALT`` on a halted lane clears the halt, busy
-and side-ended flags, frees both banks and empties both heads and skid entries,
-so a beat held there is lost and the rest of the halted join is taken as a new
-join. This is listed under Differences from the first plan.
+drain the rest of the halted join and then queue its end beat, and the RTL
+does so. ``CLEAR_HALT`` on a halted lane clears the halt and frees both banks.
+Each side that has not ended then takes and drops its beats, those already in
+the lane first, up to its ``tlast`` beat, and the end beat follows.
 
 Engine top
 ----------
@@ -395,8 +395,10 @@ cells at synthesis are about a quarter of the plan's figure.
      -
      - 136.62 by 68.31 um
 
-The built figures are those of the first lane placement. Its cell count
-excludes taps and SRAMs and includes the buffers of placement repair.
+The built figures are those of run lane-place-1, at a FIFO depth of 8. Its
+cell count excludes taps and SRAMs and includes the buffers of placement
+repair. At the chosen depth of 10 the routed lane has 12,577 cells, hold
+buffers included, and a die of 139.32 by 69.66 um (run lane-route-2).
 
 Lane outline
 ~~~~~~~~~~~~
@@ -415,7 +417,8 @@ SRAM banks
 ~~~~~~~~~~
 
 The banks sit along the south edge, flush with the core, bank A in the west
-half and bank B in the east half. Each is a pair of SRAMs with a 12.96 um
+half and bank B in the east half. The table gives the placement of run
+lane-place-1. Each is a pair of SRAMs with a 12.96 um
 channel between them. The key SRAM is mirrored (``MY``) and the row ID SRAM is
 not (``R0``), so both pin edges face the channel. The 278 signal pins of a bank
 leave the channel northwards on M3 and M5, whose 48 tracks per um need 11.6 um
@@ -440,9 +443,12 @@ at half use, and the channel is rounded up from that.
      - 107.872 um
      - ``R0``
 
-Each bank is centred in its half of the core width (bank width 2 x 16.72 +
-12.96 = 46.40 um), which leaves 9.88 um to the core edge on either side and
-19.75 um between the banks. A 1.08 um halo (four rows) keeps cells clear of
+Each bank is first centered in its half of the core width (bank width
+2 x 16.72 + 12.96 = 46.40 um) and then moved to the nearest place where its
+channel lies midway between two pairs of M5 straps. A channel half a strap
+step off that pattern lost one full-height VDD strap to the SRAM halo and gave
+1.75% of VDD drop in run lane-route-1. In run lane-route-2 the west SRAMs of
+the banks stand at x = 15.228 and 80.028 um of the die. A 1.08 um halo (four rows) keeps cells clear of
 each SRAM. Above the SRAMs, 22 um of rows hold the compare, emitter, FIFO,
 counters and heads below the pin edge.
 
@@ -648,7 +654,10 @@ The SRAMs draw 12 mW a lane and 96 mW an engine at that figure.
      - 1.6 um
      - 8.64 um
 
-The lane's rails join its M5 straps directly. The top's rails join its M7
+The lane's M1 rails are doubled by M2 rails that follow them, and the M2
+rails join the M5 straps. Stacks straight from M1 to M5 left V1 cuts without
+the M2 end cap that the deck wants next to the cells' own V1 cuts (27 V1.S.3
+markers in run lane-route-1, none in lane-route-2). The top's rails join its M7
 straps directly, because M4 to M6 in the spine are kept for the buses along it.
 The V6 cuts onto the lanes' pins use a 0.078 um pitch and the V8 cuts a
 0.114 um pitch, because the default pitches break the deck's spacing. The
@@ -680,7 +689,7 @@ file.
    * - lane
      - 4
      - 2,984
-     - 746, first lane placement
+     - 841 to 844, run lane-route-2
      - ``scan_in[3:0]``, ``scan_out[3:0]``
    * - top
      - 12
@@ -780,8 +789,7 @@ Differences from the first plan
      - built from kit cells
    * - ``CLEAR_HALT``
      - not stated
-     - decided to drain the rest of the halted join, which the RTL does not
-       do yet (see Counters and halt)
+     - drains the rest of the halted join and then sends its end beat
    * - lane size
      - about 22,000 cells, core about 148 by 74 um
      - 9,350 cells, core 132.30 by 63.99 um
