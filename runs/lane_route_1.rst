@@ -6,9 +6,6 @@ GDS (commit b7eee37, result FIFO of ten entries) and signed off once in
 full. Repair aimed at the B0 targets, 110 ps of data transition and a 10 ps
 hold margin, at SS and FF.
 
-.. image:: pictures/lane_route_1.png
-   :width: 600
-
 .. list-table::
    :header-rows: 1
 

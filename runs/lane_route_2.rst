@@ -4,6 +4,9 @@ lane-route-2: the lane's grid mended for IR drop and DRC
 lane-route-1 missed the lane's 1% IR budget and broke V1.S.3 at the grid's
 via stacks. Both causes were in the power grid (commit 5859129).
 
+.. image:: pictures/lane_route_2.png
+   :width: 600
+
 Bank A's channel sat half a strap step off the M5 pattern. The SRAM halo cut
 its second VDD strap short, so the channel kept one full-height VDD strap and
 fed its top rows from one side. Every cell over 1% of drop in the sign-off's
