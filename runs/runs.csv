@@ -3,3 +3,4 @@ lane-place-1,8c3cca8,smj_lane,global route,73.2,0,-3.6,0,,1588,9350,lane_place_1
 engine-place-1,9c5fcc8,smj_engine,global route,-9.9,-14.6,10.7,0,,6776,45659,engine_place_1.rst
 lane-route-1,b7eee37,smj_lane,sign-off,91.0,0,8.0,0,27,2145,13043,lane_route_1.rst
 lane-route-2,5859129,smj_lane,sign-off,88.6,0,8.8,0,0,2075,12577,lane_route_2.rst
+lane-full-3,d03028c,smj_lane,sign-off,88.6,0,8.8,0,0,2075,12577,lane_full_3.rst
