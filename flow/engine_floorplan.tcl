@@ -87,9 +87,18 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 # pins
 # A lane's fabric streams enter on the die edge straight above or below its own stream pins, in their order,
 # so that they run over the lane on M7 alone. Results leave east and the rest enter west.
+# The power grid's M7 straps, VSS and VDD in turn, cover about a tenth of the M7 tracks from edge to edge, and a pin
+# on one of these tracks had to be reached by M1 and M2 round the lane. Pins skip the tracks that a strap covers.
 set m7 [$tech findLayer M7]
 set m7_pitch [$m7 getPitch]
 set m7_offset [lindex [[$block findTrackGrid $m7] getGridX] 0]
+set strap_first [expr {round(($core_margin + $m7_strap_offset) * $dbu)}]
+set strap_step [expr {round($m7_strap_pitch / 2 * $dbu)}]
+set strap_reach [expr {round($m7_strap_width / 2 * $dbu) + [$m7 getSpacing] + [$m7 getWidth] / 2}]
+proc under_strap {x} {
+  set offset [expr {($x - $::strap_first) % $::strap_step}]
+  return [expr {$offset < $::strap_reach || $::strap_step - $offset < $::strap_reach}]
+}
 set edge_pins {}
 for {set k 0} {$k < 8} {incr k} {
   set lane [lindex $lanes $k]
@@ -109,6 +118,9 @@ for {set k 0} {$k < 8} {incr k} {
     lassign $entry port x
     set track [expr {$m7_offset + round(double($x - $m7_offset) / $m7_pitch) * $m7_pitch}]
     set track [expr {max($track, $last_x + 2 * $m7_pitch)}]
+    while {[under_strap $track]} {
+      incr track $m7_pitch
+    }
     place_pin -pin_name $port -layer M7 -location [list [expr {$track / double($dbu)}] $y] \
       -pin_size [list [expr {[$m7 getWidth] / double($dbu)}] $pin_length]
     set last_x $track

@@ -1,33 +1,61 @@
 source [file dirname [info script]]/engine_settings.tcl
+source $flow_dir/lane_checks.tcl
+source $flow_dir/engine_timing.tcl
 
-read_engine_views
-read_db $build_dir/4_place.odb
-read_sdc $::env(ENGINE_SDC)
+read_engine_corners
+read_db $build_dir/5_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
+
+proc route_globally {} {
+  tee -variable route_log [list global_route -congestion_iterations 100 -congestion_report_file $::reports/route_congestion.rpt \
+    -allow_congestion -verbose]
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log - overflow]} {
+    fail "no congestion table in the global route's report"
+  }
+  return [list $overflow $route_log]
+}
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment M1 $m1_route_adjustment
-tee -variable route_log \
-  [list global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -allow_congestion -verbose]
+lassign [route_globally] overflow route_log
 set file [open $reports/global_route.txt w]
 puts $file $route_log
 close $file
-if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $route_log - overflow]} {
-  fail "no congestion table in the global route's report"
+estimate_parasitics -global_routing
+report_engine_timing "Global route"
+
+# repair on global routes
+# Routed clock wires shift the two clocks' means, so the cfg_clk chain is set again.
+# Design repair is not run again here. On global routes it rebuffered the long wires that cross the spine
+# and left setup 1.4 ns short, so only the nets over the transition target get a buffer.
+global_route -start_incremental
+balance_cfg_clock -global_routing
+# Setup repair keeps to normal effort here, which moves no cells away from the leaves of the tree.
+if {[worst_slack ss max] < 0} {
+  repair_timing -setup -skip_last_gasp
 }
+puts "Slow nets: [buffer_slow_nets -global_routing] buffered"
+set hold_buffers [repair_engine_hold -global_routing]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 # congestion map
 # The routes above are judged once more for detailed routing, and the places that it would find crowded are kept as a map.
 tee -variable routability_log [list check_routability -report_file $reports/route_crowded.rpt]
 puts $routability_log
 
-estimate_parasitics -global_routing
+check_placement -verbose -report_file_name $reports/route_check_placement.txt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 > $reports/route_setup.txt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $reports/route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_limits.txt
 report_failing_paths -format tsv -slack_max 1111 -max_count 10 -file $reports/route_worst.tsv
+report_clock_skew -include_internal_latency -digits 1 > $reports/route_clock.txt
 
 # drop estimate
 # The platform gives M8 and M9 no resistance, which stops the drop analysis. These are the extraction rules' values.
@@ -37,12 +65,28 @@ foreach net {VDD VSS} {
   analyze_power_grid -net $net -voltage_file $reports/ir_$net.csv
 }
 
-puts [format "Routed: overflow %d, WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" $overflow \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+report_engine_timing "Repaired global route"
+puts "Repaired global route: overflow $overflow, $hold_buffers hold buffers, [sta::max_slew_violation_count] pins over the SDC's transition limits"
 
-write_db $build_dir/5_route.odb
-write_guides $build_dir/5_route.guide
+# shift mode
+# The shift constraints time the resets into the first stage of their synchronizers, which func mode leaves without a
+# hold check, so hold is repaired once more in shift mode. The first mode named takes the place of the functional one.
+global_route -start_incremental
+set_mode shift
+read_constraints $::env(ENGINE_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set shift_hold_buffers [repair_engine_hold -global_routing]
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+  puts [format "Repaired global route, shift, %s: WNS %.1f ps, worst hold %.1f ps" [string toupper $corner] \
+    [worst_slack $corner max] [worst_slack $corner min]]
+}
+puts "Repaired global route, shift: $shift_hold_buffers hold buffers"
+
+write_db $build_dir/6_global.odb
+write_guides $build_dir/6_global.guide
 if {$overflow > 0} {
   fail "global route overflows by $overflow tracks"
 }

@@ -15,6 +15,7 @@ foreach group {AO INVBUF OA SIMPLE} {
 lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set lane_lef $::env(LANE_LEF)
 set lane_lib_slow $::env(LANE_LIB_SLOW)
+set lane_lib_fast [expr {[info exists ::env(LANE_LIB_FAST)] ? $::env(LANE_LIB_FAST) : ""}]
 
 set site asap7sc7p5t
 set row_height 0.27
@@ -32,13 +33,16 @@ set core_margin 1.08
 set west_column 20.0
 set east_column 15.0
 # The spine carries six result buses and about 80 configuration and status wires west of lanes 3 and 7.
-# Half of its M4 and M6 tracks are left to its own cells, a third of the lanes' M6 tracks is free, and 80% are used.
+# Half of its M4 and M6 tracks are left to its own cells and a third of the lanes' M6 tracks is free.
+# At 80% use the repaired top's global route put the buses past lanes 3 and 7 on M2 and overflowed, and at 70%
+# detailed routing stalled at about 1,000 shorts and spacing faults where the buses pass the slices of lanes 2 and 3.
+# 60% are used.
 set result_buses 6
 set result_bus_wires 196
 set config_wires 80
 set spine_through_share 0.5
 set lane_m6_free_share [expr {1.0 / 3}]
-set spine_track_use 0.8
+set spine_track_use 0.6
 set scan_twins {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -68,6 +72,7 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
+set m7_strap_offset [expr {$m7_strap_pitch / 4}]
 set m8_strap_width 1.6
 set m8_strap_pitch 8.64
 set m9_strap_width 1.6
@@ -87,7 +92,66 @@ set scan_chains 12
 set scan_first_bit 32
 set scan_chain_limit 1000
 
+# clock tree
+# Clock wires are estimated as M5 (19 ohm/um), since the platform's 51 ohm/um overstates the tree's delay.
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_tree_options [expr {[info exists ::env(ENGINE_CLOCK_TREE_OPTIONS)] ? $::env(ENGINE_CLOCK_TREE_OPTIONS) : ""}]
+# Leaves of 64 registers in the merge regions, which are 60% full, reach 90 ps of clock transition against the SDC's 80.
+set clock_sink_cluster 24
+# Trunk wires of 100 to 140 um on M4 reached 111 ps of transition on global routes.
+set clock_buffer_distance 60
+set clock_gate ICGx4_ASAP7_75t_L
+set clock_ports {clk cfg_clk}
+set cfg_clock_pin u_cfg_clock_mux.u_select/B2
+
+# repair after the tree
+# Repair aims at the B0 revision's transition and hold margin. The SDC keeps its own limit of 150 ps.
+set repair_max_transition 110
+set hold_margin 10
+set hold_repair_options [expr {[info exists ::env(ENGINE_HOLD_OPTIONS)] ? $::env(ENGINE_HOLD_OPTIONS) : ""}]
+# The kit's hold buffers are barred with the other thin cells, but they give the most delay for their area.
+set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set port_buffer BUFx2_ASAP7_75t_L
+# A fabric output's buffer drives the whole wire over its lane.
+set fabric_output_buffer BUFx6f_ASAP7_75t_L
+set slew_buffer BUFx12f_ASAP7_75t_L
+# test inputs that both modes hold by case analysis
+set case_ports {scan_en test_mode}
+
+# detailed routing
+set route_seed 1
+# The router's own extraction options come from the make include.
+set extract_options [expr {[info exists ::env(ENGINE_EXTRACT_OPTIONS)] ? $::env(ENGINE_EXTRACT_OPTIONS) : ""}]
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 set_thread_count $thread_count
+
+# Steps that need the router's own commands come from a hook file under tools/, which the make include names.
+# Without it they are left out.
+namespace eval hooks {}
+if {[info exists ::env(ENGINE_HOOKS)] && $::env(ENGINE_HOOKS) ne ""} {
+  source $::env(ENGINE_HOOKS)
+}
+proc hook {name} {
+  if {[llength [info commands ::hooks::$name]] > 0} {
+    ::hooks::$name
+  }
+}
+
+# Both corners in one session, for repair and reports after the tree.
+proc read_engine_corners {} {
+  define_corners ss ff
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::lane_lef
+  foreach lib $::slow_libs {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+  }
+  read_liberty -corner ss $::lane_lib_slow
+  read_liberty -corner ff $::lane_lib_fast
+}
 
 proc read_engine_views {} {
   read_lef $::tech_lef

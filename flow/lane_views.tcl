@@ -12,12 +12,18 @@ foreach lib $slow_libs {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
 read_db $::env(LANE_VIEW_DB)
-# The constraints come without their set_driving_cell lines, which would add the clock port's driver to every arc.
-read_sdc $::env(LANE_VIEW_SDC)
 source $platform_dir/setRC.tcl
 
-if {[grt::have_detailed_routes]} {
+# A routed lane is timed with its propagated tree, so that the view's arcs and clock tree paths hold the insertion delay.
+set routed [grt::have_detailed_routes]
+if {$routed} {
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  set ::clock_tree_built 1
+}
+# The constraints come without their set_driving_cell lines, which would add the clock port's driver to every arc.
+read_sdc $::env(LANE_VIEW_SDC)
+if {$routed} {
+  set_propagated_clock [all_clocks]
 } else {
   estimate_parasitics -placement
 }

@@ -3,7 +3,8 @@ design = "designs/smj_engine.json"
 
 [files]
 synth = "build/engine/1_synth.v"
-def = "build/engine/4_place.def"
+def = "build/engine/7_final.def"
+gds = "build/engine/7_final.gds"
 
 [[mode]]
 name = "func"
@@ -20,7 +21,7 @@ model = ["tb/fakeram_256x64.sv"]
 [[macro]]
 name = "smj_lane"
 lef = "build/engine/lane_views/smj_lane.lef"
-gds = "build/lane/views/smj_lane.gds"
+gds = "build/lane/7_final.gds"
 lib = { slow = "build/engine/lane_views/smj_lane_SS.lib", typical = "build/engine/lane_views/smj_lane_TT.lib", fast = "build/engine/lane_views/smj_lane_FF.lib" }
 
 # clocks and resets have drivers and loads but no budget

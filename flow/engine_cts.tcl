@@ -1,0 +1,136 @@
+source [file dirname [info script]]/engine_settings.tcl
+source $flow_dir/lane_checks.tcl
+source $flow_dir/engine_timing.tcl
+
+read_engine_corners
+read_db $build_dir/4_place.odb
+read_constraints $::env(ENGINE_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+# the spine's first rows beside the upper and the lower lanes
+set halo [expr {round($lane_halo * $dbu)}]
+set spine_top [expr {[[[$block findInst u_lane_0] getBBox] yMin] - $halo}]
+set spine_bottom [expr {[[[$block findInst u_lane_4] getBBox] yMax] + $halo}]
+
+# port buffers
+# Sign-off wants a buffer or an inverter between each port and the logic, where repair left none.
+# The clock ports get theirs from the tree. Each buffer stands at its port, except at the fabric ports above the lanes,
+# which have no row near them. Their buffers stand in the spine's first row beside the lane, straight below or above
+# the port, so that the wire from the port runs over the lane on M7 alone and stays unbuffered.
+# Buffers by the slices took the wire on through the crowded spine on M2 and M3, at up to 240 ps of transition.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set masters [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}]
+  if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV|TIE)}]] == 0} {
+    continue
+  }
+  set port [get_ports [$bterm getName]]
+  set fabric [regexp {^(outer|inner)_t} [$bterm getName]]
+  $net setDoNotTouch 0
+  lassign [$bterm getFirstPinLocation] - x y
+  if {$fabric} {
+    set y [expr {$y > [$core yMax] ? $spine_top : $spine_bottom}]
+  }
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -location $location \
+      -buffer_name port_buffer -net_name port_buffer
+  } else {
+    set cell [expr {$fabric ? $fabric_output_buffer : $port_buffer}]
+    insert_buffer -buffer_cell $cell -load_pins $port -location $location -buffer_name port_buffer -net_name port_buffer
+  }
+  incr port_buffers
+}
+# fabric wires over the lanes stay as they are
+set_dont_touch [get_nets -of_objects [get_ports {outer_t* inner_t*} -filter "direction == input"]]
+detailed_placement
+puts "Port buffers: $port_buffers ports buffered"
+
+# clock gates
+# The RTL's ICGx1 gates drive the root of their gated branch through tens of microns of wire, at up to 92 ps of transition,
+# and their branches then arrive up to 70 ps apart. Stronger gates let the tree builder balance the branches within 30 ps.
+foreach inst [get_cells -filter "ref_name =~ ICGx1_*"] {
+  replace_cell [get_full_name $inst] $clock_gate
+}
+detailed_placement
+
+# clock tree
+# A gated clock of a few registers may be left without a buffer of its own.
+proc register_sinks {net} {
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Port budgets follow the tree once the constraints are read again, on estimates of the tree's wires.
+proc build_clock_tree {} {
+  clock_tree_synthesis -root_buf $::clock_buffer -buf_list $::clock_buffer -sink_clustering_size $::clock_sink_cluster \
+    -distance_between_buffers $::clock_buffer_distance {*}$::clock_tree_options
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm GCLK] getNet]
+      if {$net ne "NULL" && [register_sinks $net] > 0} {
+        insert_buffer -buffer_cell $::clock_buffer -net [$net getName] -buffer_name gated_clock -net_name gated_clock
+        puts "Gated clock: [$net getName] of [$inst getName] buffered"
+      }
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  set ::clock_tree_built 1
+  read_constraints $::env(ENGINE_SDC)
+  set_propagated_clock [all_clocks]
+  balance_cfg_clock -placement
+  detailed_placement
+}
+
+build_clock_tree
+report_engine_timing "Clock tree"
+
+# repair
+# Setup repair moves and sizes thousands of cells on the long wires across the die, which left leaves of the tree
+# up to 100 um from their registers. The tree is built again for the repaired placement before hold is repaired.
+repair_engine_setup -placement
+puts "Slow nets: [buffer_slow_nets -placement] buffered"
+build_clock_tree
+report_engine_timing "Rebuilt clock tree"
+set hold_buffers [repair_engine_hold -placement]
+detailed_placement
+check_placement -verbose -report_file_name $reports/cts_check_placement.txt
+check_supplies
+
+# reports
+# The constraints are read once more, so that the reports hold the SDC's own limits and the placed registers' mean arrival.
+estimate_parasitics -placement
+read_constraints $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+tee -file $reports/cts_unconstrained.txt {check_setup -unconstrained_endpoints -verbose}
+report_clock_latency -include_internal_latency -digits 1 > $reports/cts_clock.txt
+report_clock_skew -include_internal_latency -digits 1 >> $reports/cts_clock.txt
+report_clock_skew -hold -include_internal_latency -digits 1 >> $reports/cts_clock.txt
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $reports/cts_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.txt
+report_failing_paths -format tsv -slack_max 1111 -max_count 10 -file $reports/cts_worst.tsv
+report_cell_usage
+report_engine_timing "Repaired clock tree"
+# Wires over the lanes run on M6 and M7, which the estimate here takes at the mean wire's 32 ohm/um, so the SDC's
+# transition limits are judged on global routes.
+puts "Repaired clock tree: $hold_buffers hold buffers, [sta::max_slew_violation_count] pins over the SDC's transition limits"
+
+write_db $build_dir/5_cts.odb

@@ -1,0 +1,123 @@
+source [file dirname [info script]]/engine_settings.tcl
+source $flow_dir/lane_checks.tcl
+source $flow_dir/engine_timing.tcl
+
+proc route_in_detail {} {
+  tee -variable route_log [list detailed_route -output_drc $::reports/detail_drc.rpt -or_seed $::route_seed -verbose 1]
+  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+  if {[llength $counts] == 0} {
+    fail "no violation count in the detailed route's report"
+  }
+  return [lindex $counts end]
+}
+
+# Each corner reads the parasitics on its own, as sign-off does.
+proc time_extracted {} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
+  set spef $::build_dir/6_route.spef
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  read_constraints $::env(ENGINE_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+read_engine_corners
+read_db $build_dir/6_global.odb
+set ::clock_tree_built 1
+read_constraints $::env(ENGINE_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# detailed route
+# The lanes keep every third M6 track free in bands, and their abstract leaves those tracks open, so the top's
+# wires cross the lanes there and on M7.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set violations [route_in_detail]
+# A second call goes on from the first where the router stopped short of a clean route.
+if {$violations > 0} {
+  set violations [route_in_detail]
+}
+puts "Detailed route: $violations violations"
+time_extracted
+report_engine_timing "Detailed route"
+
+# repair on extracted wires
+# Long wires in the spine leave some nets over the transition limits once routed. The router's own repair of routed
+# timing buffers and sizes them, routes again and takes back the rounds that lose.
+set_max_transition $repair_max_transition [current_design]
+unset_dont_use $hold_buffer_cells
+hook routed_repair
+set_dont_use $hold_buffer_cells
+time_extracted
+report_engine_timing "Repaired detailed route"
+
+# hold on extracted wires
+# Hold moves by a few ps from global to detailed routes, so it is repaired once more where it misses the margin.
+set missed [hold_ends_within $hold_margin]
+if {$missed > 0} {
+  set_max_transition $repair_max_transition [current_design]
+  set before [llength [get_cells *]]
+  global_route -start_incremental
+  unset_dont_use $hold_buffer_cells
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  set_dont_use $hold_buffer_cells
+  detailed_placement
+  global_route -end_incremental
+  set added [expr {[llength [get_cells *]] - $before}]
+  puts "Hold on extracted wires: [route_in_detail] violations"
+  time_extracted
+  report_engine_timing "Hold on extracted wires"
+  puts "Hold on extracted wires: $added hold buffers for $missed ends"
+}
+
+# fillers
+# Plain fillers go in after routing. Decaps are left out, since their M1 shapes would move wires and timing.
+set taps [llength [get_cells -filter "ref_name == $tap_master"]]
+filler_placement $filler_cells
+global_connect
+check_placement -verbose -report_file_name $reports/detail_check_placement.txt
+check_supplies
+if {[llength [get_cells -filter "ref_name == $tap_master"]] != $taps} {
+  fail "filling changed the number of taps"
+}
+
+set violations [route_in_detail]
+puts "Filled: $violations violations"
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build_dir/6_route.odb
+write_def $build_dir/6_route.def
+
+# timing on extracted wires
+time_extracted
+tee -file $reports/detail_unconstrained.txt {check_setup -unconstrained_endpoints -verbose}
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/detail_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $reports/detail_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/detail_limits.txt
+report_clock_latency -include_internal_latency -digits 1 > $reports/detail_clock.txt
+report_clock_skew -include_internal_latency -digits 1 >> $reports/detail_clock.txt
+report_cell_usage
+report_engine_timing "Routed"
+puts "Routed: [sta::max_slew_violation_count] pins over the SDC's transition limits"
+
+# shift mode
+# The first mode named takes the place of the functional one and drops its constraints.
+set_mode shift
+read_constraints $::env(ENGINE_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -digits 1 > $reports/detail_shift_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 1 > $reports/detail_shift_hold_$corner.txt
+}
+foreach corner {ss ff} {
+  puts [format "Routed, shift, %s: WNS %.1f ps, worst hold %.1f ps" [string toupper $corner] \
+    [worst_slack $corner max] [worst_slack $corner min]]
+}
+
+if {$violations > 0} {
+  fail "detailed routing leaves $violations violations"
+}

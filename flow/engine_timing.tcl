@@ -1,0 +1,272 @@
+proc logic_cells {} {
+  return [get_cells -filter "ref_name !~ $::tap_master && ref_name != $::lane_master && ref_name !~ FILLER*"]
+}
+
+# Sign-off holds the nets of the test inputs to the slew limits, though case analysis holds them in both modes,
+# so design repair runs with them free.
+proc repair_engine_design {parasitics} {
+  unset_case_analysis [get_ports $::case_ports]
+  set_max_transition $::repair_max_transition [current_design]
+  estimate_parasitics $parasitics
+  repair_design {*}$::repair_design_options
+  read_constraints $::env(ENGINE_SDC)
+  set_propagated_clock [all_clocks]
+  set_max_transition $::repair_max_transition [current_design]
+  estimate_parasitics $parasitics
+}
+
+# Late in a repair the router may move clock cells to close a near miss, which spreads the tree that the lanes are
+# balanced against, so that finish is left out.
+proc repair_engine_setup {parasitics} {
+  repair_engine_design $parasitics
+  hook before_setup_repair
+  repair_timing -setup -skip_last_gasp
+}
+
+# The tree builder takes the clock multiplexer as a leaf of the core clock's tree and leaves the cfg_clk port with one
+# buffer, so the configuration registers are clocked some 300 ps before the core registers. Clock buffers are chained
+# at the multiplexer's cfg_clk input, or taken out of the chain, until the mean arrivals of both clocks' registers
+# meet at the slow corner. Returns the buffers in the chain.
+proc cfg_clock_lag {parasitics core_mean cfg_pins} {
+  estimate_parasitics $parasitics
+  return [expr {$core_mean - [lindex [spread [clock_arrivals ss cfg_clk $cfg_pins]] 1]}]
+}
+
+proc balance_cfg_clock {parasitics} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set core_mean [lindex [spread [clock_arrivals ss core_clk [register_clock_pins core_clk]]] 1]
+  set cfg_pins [register_clock_pins cfg_clk]
+  set lag [expr {$core_mean - [lindex [spread [clock_arrivals ss cfg_clk $cfg_pins]] 1]}]
+  lassign [[$block findInst [lindex [split $::cfg_clock_pin /] 0]] getLocation] x y
+  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[string match cfg_clock_delay* [$inst getName]]} {
+      lappend chain [$inst getName]
+    }
+  }
+  while {$lag < 0 && [llength $chain] > 0} {
+    remove_buffers [get_cells [lindex $chain end]]
+    set chain [lrange $chain 0 end-1]
+    set previous $lag
+    set lag [cfg_clock_lag $parasitics $core_mean $cfg_pins]
+    if {$lag > -$previous} {
+      break
+    }
+  }
+  set added {}
+  while {$lag > 0} {
+    if {[llength $chain] + [llength $added] >= 40} {
+      fail "cfg_clk is still $lag ps ahead of core_clk after 40 buffers"
+    }
+    lappend added [get_full_name [insert_buffer -buffer_cell $::clock_buffer -load_pins $::cfg_clock_pin -location $location \
+      -buffer_name cfg_clock_delay -net_name cfg_clock_delay]]
+    set previous $lag
+    set lag [cfg_clock_lag $parasitics $core_mean $cfg_pins]
+    if {$lag < 0 && -$lag > $previous} {
+      remove_buffers [get_cells [lindex $added end]]
+      set added [lrange $added 0 end-1]
+      set lag [cfg_clock_lag $parasitics $core_mean $cfg_pins]
+      break
+    }
+  }
+  puts [format "cfg_clk: %d buffers, %.1f ps from core_clk at SS" [expr {[llength $chain] + [llength $added]}] $lag]
+  return [expr {[llength $chain] + [llength $added]}]
+}
+
+# Setup repair leaves a few nets over the transition target, and design repair run again rebuffers the long wires
+# that setup repair has just mended. Each of these nets gets a buffer beside its driver instead.
+# The fabric wires over the lanes stay as they are.
+proc buffer_slow_nets {parasitics} {
+  estimate_parasitics $parasitics
+  unset_case_analysis [get_ports $::case_ports]
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $::repair_max_transition || [get_property $pin is_clock]} {
+      continue
+    }
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && ![$net isDoNotTouch] && [llength [$net getBTerms]] == 0} {
+      lappend nets [$net getName]
+    }
+  }
+  read_constraints $::env(ENGINE_SDC)
+  set_propagated_clock [all_clocks]
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    insert_buffer -buffer_cell $::slew_buffer -net $net -buffer_name slew_buffer -net_name slew_buffer
+  }
+  return [llength $nets]
+}
+
+proc repair_engine_hold {parasitics} {
+  estimate_parasitics $parasitics
+  set before [llength [get_cells *]]
+  unset_dont_use $::hold_buffer_cells
+  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+  set_dont_use $::hold_buffer_cells
+  return [expr {[llength [get_cells *]] - $before}]
+}
+
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc lane_clock_pins {} {
+  return [get_pins -of_objects [get_cells -filter "ref_name == $::lane_master"] -filter "name == clk"]
+}
+
+# arrival of the clock's rising edge at each pin, midway between its early and late arrival
+proc clock_arrivals {corner clock pins} {
+  set arrivals {}
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text - early late]} {
+      lappend arrivals [expr {($early + $late) / 2.0}]
+    }
+  }
+  if {[llength $arrivals] != [llength $pins]} {
+    fail "[expr {[llength $pins] - [llength $arrivals]}] pins have no arrival of $clock at $corner"
+  }
+  return $arrivals
+}
+
+# The lane's view gives the delay from its clock pin to its registers as min and max clock tree paths,
+# each a table over the transition at the pin. The mean of the two rising delays stands for the lane's registers.
+proc lane_insertion_tables {library} {
+  set file [open $library]
+  set text [read $file]
+  close $file
+  set tables {}
+  foreach type {min max} {
+    set at [string first "timing_type : ${type}_clock_tree_path" $text]
+    set pattern {cell_rise\((\w+)\)\s*\x7b\s*values\s*\("([^"]+)"\)}
+    if {$at < 0 || ![regexp -start $at $pattern $text - template values]} {
+      fail "$library has no ${type}_clock_tree_path table"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\x7b[^\x7d]*index_1\s*\("([^"]+)"\)} $template]
+    if {![regexp $pattern $text - index]} {
+      fail "$library has no template $template"
+    }
+    lappend tables [list [split [string map {" " ""} $index] ,] [split [string map {" " ""} $values] ,]]
+  }
+  return $tables
+}
+
+proc table_value {table x} {
+  lassign $table index values
+  if {[llength $values] == 1} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 1}]
+  set k 0
+  while {$k < $last - 1 && $x > [lindex $index [expr {$k + 1}]]} {
+    incr k
+  }
+  set x0 [lindex $index $k]
+  set x1 [lindex $index [expr {$k + 1}]]
+  set y0 [lindex $values $k]
+  set y1 [lindex $values [expr {$k + 1}]]
+  return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+proc lane_internal_delay {corner pin} {
+  set library [expr {$corner eq "ss" ? $::lane_lib_slow : $::lane_lib_fast}]
+  if {![info exists ::lane_tables($corner)]} {
+    set ::lane_tables($corner) [lane_insertion_tables $library]
+  }
+  set slew [get_property $pin slew_max]
+  lassign $::lane_tables($corner) low high
+  return [expr {([table_value $low $slew] + [table_value $high $slew]) / 2.0}]
+}
+
+proc worst_slack {corner delay} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack]
+  if {[llength $paths] == 0} {
+    fail "no $delay path at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc total_negative_slack {corner} {
+  set total 0.0
+  foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set total [expr {$total + [get_property $path slack]}]
+  }
+  return $total
+}
+
+proc spread {values} {
+  set values [lsort -real $values]
+  return [list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+}
+
+# worst transition over both corners, on data pins and on clock pins apart, and the data pins over the B0 limit
+# The test inputs are freed while slews are read, as sign-off reads them, and the constraints are then read again.
+proc worst_transitions {} {
+  unset_case_analysis [get_ports $::case_ports]
+  set data 0.0
+  set clock 0.0
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    if {[get_property $pin is_clock]} {
+      set clock [expr {max($clock, $slew)}]
+    } else {
+      set data [expr {max($data, $slew)}]
+      if {$slew > $::repair_max_transition} {
+        incr over
+      }
+    }
+  }
+  read_constraints $::env(ENGINE_SDC)
+  set_propagated_clock [all_clocks]
+  return [list $data $clock $over]
+}
+
+proc hold_ends_within {margin} {
+  set ends 0
+  foreach corner {ss ff} {
+    incr ends [llength [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
+  }
+  return $ends
+}
+
+# Insertion delays count from the clock ports. Skew is taken across the hierarchy, over the top's registers of both clocks
+# and the lanes' registers, each lane's as its pin's arrival and its internal delay.
+proc report_engine_timing {title} {
+  foreach corner {ss ff} {
+    lassign [spread [clock_arrivals $corner core_clk [register_clock_pins core_clk]]] core_first core_mean core_last
+    lassign [spread [clock_arrivals $corner cfg_clk [register_clock_pins cfg_clk]]] cfg_first cfg_mean cfg_last
+    set lane_pins [lane_clock_pins]
+    set lane_registers {}
+    foreach pin $lane_pins arrival [clock_arrivals $corner core_clk $lane_pins] {
+      lappend lane_registers [expr {$arrival + [lane_internal_delay $corner $pin]}]
+    }
+    lassign [spread $lane_registers] lane_first lane_mean lane_last
+    set first [expr {min($core_first, $cfg_first, $lane_first)}]
+    set last [expr {max($core_last, $cfg_last, $lane_last)}]
+    puts [format "%s, %s: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" $title [string toupper $corner] \
+      [worst_slack $corner max] [total_negative_slack $corner] [worst_slack $corner min]]
+    puts [format "%s, %s: insertion %.1f to %.1f ps (mean %.1f) at core registers, %.1f to %.1f (mean %.1f) at cfg_clk registers, %.1f to %.1f (mean %.1f) at lane registers, skew %.1f ps" \
+      $title [string toupper $corner] $core_first $core_last $core_mean $cfg_first $cfg_last $cfg_mean \
+      $lane_first $lane_last $lane_mean [expr {$last - $first}]]
+  }
+  lassign [worst_transitions] data clock over
+  puts [format "%s: worst transition %.1f ps on data and %.1f ps on clock pins, %d cells" \
+    $title $data $clock [llength [logic_cells]]]
+  puts [format "%s: B0 targets missed by %d data pins over %g ps and %d ends under %g ps of hold slack" \
+    $title $over $::repair_max_transition [hold_ends_within $::hold_margin] $::hold_margin]
+}
