@@ -82,3 +82,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and the RTL holds the scan ports only as stand-ins"
+
+[[coverage.exclude]]
+module = "lane_counters"
+text = ["end else if (write_high) begin"]
+reason = "the shadows' clock gate opens only in reset, on a snapshot or on a shadow write, so an edge with none of these comes only from scan_en, which is held low in functional mode"

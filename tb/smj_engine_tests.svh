@@ -899,6 +899,69 @@
     return spec;
   endfunction
 
+  task automatic read_shadows(int lane, output bit [47:0] values[3]);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [1:0] response;
+    for (int i = 0; i < 3; i++) begin
+      axi_read(lane_base(lane) + 12'h0C + 12'(8 * i), low, response);
+      axi_read(lane_base(lane) + 12'h10 + 12'(8 * i), high, response);
+      values[i] = {high[15:0], low};
+    end
+  endtask
+
+  // SNAPSHOT with CLEAR_COUNTERS and then with LOAD_COUNTERS, while an anti join matches an outer
+  // record in every cycle. An event in the cycle of a clear or load is lost, so the counts on either
+  // side of the two commands add up to two fewer outer and match events than the join has records.
+  // The model does not follow these commands, and takes the lane again from a clear once it is quiet.
+  task automatic commands_in_traffic(int lane);
+    localparam int RECORDS = 600;
+    random_source rng;
+    join_spec spec;
+    logic [1:0] response;
+    bit [47:0] at_clear[3];
+    bit [47:0] at_load[3];
+    bit [47:0] at_end[3];
+    bit [47:0] loaded;
+    bit [47:0] total;
+    int taken;
+    rng = new(64'(seed) * 60 + 64'(lane) + 2);
+    loaded = 48'h0000_4000_0000;
+    wait_lane_quiet(lane);
+    write_register(lane_base(lane) + 12'h04, {28'd0, CLEAR_COUNTERS});
+    spec = new(rng, JOIN_ANTI);
+    spec.add(1, 7, 1);
+    spec.add(1, 8, 1);
+    spec.add(0, 7, RECORDS);
+    spec.close(0, 0);
+    spec.close(1, 0);
+    taken = outer_records[lane];
+    send_join(lane, spec);
+    while (outer_records[lane] < taken + 40)
+      clk_sync();
+
+    axi_write(lane_base(lane) + 12'h04, {28'd0, SNAPSHOT | CLEAR_COUNTERS}, 4'hF, response, 0, 0);
+    read_shadows(lane, at_clear);
+    for (int word = 0; word < 6; word++)
+      axi_write(lane_base(lane) + 12'h0C + 12'(4 * word), word % 2 == 0 ? loaded[31:0] : {16'd0, loaded[47:32]},
+                4'hF, response, 0, 0);
+    axi_write(lane_base(lane) + 12'h04, {28'd0, SNAPSHOT | LOAD_COUNTERS}, 4'hF, response, 0, 0);
+    read_shadows(lane, at_load);
+    if (outer_records[lane] >= taken + RECORDS)
+      fail($sformatf("lane %0d: the commands did not fall inside the stream of matches", lane));
+    wait_lane_quiet(lane);
+    axi_write(lane_base(lane) + 12'h04, {28'd0, SNAPSHOT}, 4'hF, response, 0, 0);
+    read_shadows(lane, at_end);
+
+    for (int i = 0; i < 3; i++) begin
+      total = at_clear[i] + at_load[i] + at_end[i] - loaded;
+      if (total != (i == COUNTER_INNER ? 48'd2 : 48'(RECORDS - 2)))
+        fail($sformatf("lane %0d counter %0d: %0d before the clear, %0d between, %0d after the load, %0d in all",
+                       lane, i, at_clear[i], at_load[i], at_end[i] - loaded, total));
+    end
+    write_register(lane_base(lane) + 12'h04, {28'd0, CLEAR_COUNTERS});
+  endtask
+
   task automatic test_counters();
     random_source rng;
     logic [31:0] data;
@@ -995,6 +1058,10 @@
       lane_work(WORK_COUNTING, 7);
     join
     wait_all_quiet();
+    check_all_counters();
+
+    for (int lane = 0; lane < LANES; lane++)
+      commands_in_traffic(lane);
     check_all_counters();
   endtask
 
