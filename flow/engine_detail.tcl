@@ -44,16 +44,6 @@ puts "Detailed route: $violations violations"
 time_extracted
 report_engine_timing "Detailed route"
 
-# repair on extracted wires
-# Long wires in the spine leave some nets over the transition limits once routed. The router's own repair of routed
-# timing buffers and sizes them, routes again and takes back the rounds that lose.
-set_max_transition $repair_max_transition [current_design]
-unset_dont_use $hold_buffer_cells
-hook routed_repair
-set_dont_use $hold_buffer_cells
-time_extracted
-report_engine_timing "Repaired detailed route"
-
 # hold on extracted wires
 # Hold moves by a few ps from global to detailed routes, so it is repaired once more where it misses the margin.
 set missed [hold_ends_within $hold_margin]

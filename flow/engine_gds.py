@@ -5,7 +5,7 @@ import pya
 
 platform = os.environ["FLOW_HOME"] + "/platforms/asap7/"
 build_dir = os.environ["ENGINE_BUILD"]
-lane_lef = os.environ["LANE_LEF"]
+lane_lef = os.path.abspath(os.environ["LANE_LEF"])
 lane_gds = os.environ["LANE_GDS"]
 stem = build_dir + "/7_final"
 
