@@ -4,3 +4,4 @@ engine-place-1,9c5fcc8,smj_engine,global route,-9.9,-14.6,10.7,0,,6776,45659,eng
 lane-route-1,b7eee37,smj_lane,sign-off,91.0,0,8.0,0,27,2145,13043,lane_route_1.rst
 lane-route-2,5859129,smj_lane,sign-off,88.6,0,8.8,0,0,2075,12577,lane_route_2.rst
 lane-full-3,d03028c,smj_lane,sign-off,88.6,0,8.8,0,0,2075,12577,lane_full_3.rst
+engine-full-1,398cd37,smj_engine,sign-off,114.4,0,2.2,0,47014,7781,56154,engine_full_1.rst
