@@ -16,8 +16,7 @@ Status
 ------
 
 This is the first full pass. The figures come from the runs named in the table, whose commits are in `runs/runs.csv` (the lane's latest at d03028c, the top's at 9c5fcc8). The lane is routed to
-GDS and its layout checks pass; the engine top is placed and routed globally
-only. Neither level is signed off. Every open item stands in `signoff/pending`
+GDS and its layout checks pass; the engine top is routed but fails its layout checks. Neither level is signed off. Every open item stands in `signoff/pending`
 with its figure. Each figure below names the run in `runs/` that made it.
 
 | target | limit | measured | run | state |
@@ -33,8 +32,9 @@ with its figure. Each figure below names the run in `runs/` that made it.
 | B0 readiness, lane | at most 4% of cells to change | 0 nets, 0 hold ends | lane-route-2 | met |
 | engine placed slack, SS | no worse than -56 ps | +63.4 ps placed, -9.9 ps at global route | engine-place-1 | met at placement |
 | engine global route | no overflow | 0 | engine-place-1 | met |
-| engine routed timing, IR, DRC, LVS | as for the lane, IR 2% | not routed in detail yet | | open |
-| core skew across the hierarchy | 100 ps | not measured, no routed top | | open |
+| engine routed timing | slack at least 0 | +114.4 ps setup, +2.2 ps hold | engine-full-1 | met |
+| engine routing, DRC, LVS, slew, IR | clean, IR 2% | 142 router markers, 53 shorts, 47,012 V6 markers, 35 slow pins, IR 2.43% and 2.54% | engine-full-1 | open |
+| core skew across the hierarchy | 100 ps | 52.7 ps SS, 46.6 ps FF | engine-full-1 | met |
 | engine throughput | at least 1995 tuples a kcycle | 2000 | bench run workload | met |
 | lane record and replay rates | at least 995 a kcycle | 1000, 996 | bench run rate | met |
 | lane latency | at most 10 cycles | 12 | bench run latency | missed |
