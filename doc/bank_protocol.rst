@@ -80,7 +80,8 @@ Messages
      - the SRAM reads index i, whose tuple follows in the next cycle
    * - retire
      - compare, or loader after the outer side ended
-     - the outer key passed g0, which becomes FREE
+     - the outer key passed g0, which becomes FREE, also in the cycle in
+       which g0 completes
    * - reuse
      - loader
      - load start into the bank that g0 retires in the same cycle
@@ -239,7 +240,8 @@ The checks are the same in both models where they apply.
        no state is left without a move.
 
 Cover points show that the models reach the overflow halt, a live join, a
-bank loaded in the cycle it retires, a full result FIFO, a replay stalled on
+bank loaded in the cycle it retires, a group that retires as it completes
+with its outer record decided in the same cycle, a full result FIFO, a replay stalled on
 the FIFO, each side ending first and each side empty. Each check was also seen
 to fail on a copy of the model with a matching fault put in.
 
@@ -278,6 +280,11 @@ the first two, and the others decide what the micro-architecture leaves open.
 #. After the outer side ends, all groups retire at once, a loading one
    included.
 #. When both banks are free, the loader takes bank A.
+#. A loading g0 that completes in this cycle retires in the same cycle when
+   the outer key is above it, and the outer head is then decided against the
+   inner head that completes g0. Where g0 completes on its own last record,
+   that record is written to the retiring bank and joins no tuple, since the
+   outer key is already past it.
 
 Counterexamples
 ---------------

@@ -195,7 +195,10 @@ In every cycle in which the result FIFO has a place, the lane is not halted and
 no replay runs, the compare makes one decision on the outer head against
 ``group_key``. The outer record is unmatched (key below the group, or no group
 after the inner end), matched (key equal), or passes the group, which then
-retires if it is complete. The join ends when both sides have ended. The
+retires if it is complete or if the inner head completes it in this cycle. In
+the second case the outer record is also decided against the inner head, and it
+is unmatched in the same cycle if its key is below the inner head's or the inner
+side ends there. The join ends when both sides have ended. The
 decision drives the pops of both heads, the loader's start in the retiring
 bank, the SRAM enables and the emitter.
 
@@ -343,9 +346,14 @@ The table counts a tuple decided by its outer record against a stored group,
 and the live join, in which the inner record is written and its tuple issued in
 the same cycle. A tuple decided by an inner record that starts a group takes 8
 cycles, because the compare reads the group registers that the inner head loads.
-The compare retires one group a cycle, so each complete group that the outer key
-must pass first adds a cycle, and with two banks this count gives 9 at most.
-The bench figure ``lane_latency_cycles`` measures the latency.
+The compare retires one complete group a cycle, so each complete group that the
+outer key must pass first adds a cycle, and with two banks this count gives 9 at
+most. A loading group retires in the cycle in which the inner head completes it,
+and the outer head is decided against that inner head in the same cycle, so
+outer records that wait for the end of a group are decided one a cycle from
+then. The lane's head and skid entry and the fabric slice hold at most three
+such records ahead of a tuple's own outer record, which gives 10 at most. The
+bench figure ``lane_latency_cycles`` measures the latency.
 
 A lane takes one record or issues one tuple in each cycle. Every decision cycle
 pops an outer record, retires a group or issues tuple 0 of a replay, and the

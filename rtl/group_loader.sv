@@ -25,6 +25,9 @@ module group_loader
   output logic                    live_issue,
   output logic                    live_finish,
 
+  output logic                    oldest_closing,
+  output logic                    closing_new_key,
+
   output logic                    group_valid,
   output logic                    group_full,
   output logic [KEY_WIDTH-1:0]    group_key,
@@ -101,6 +104,12 @@ module group_loader
   assign close_loading = loading_valid && (end_only || start || (append && inner_last));
 
   assign inner_pop = append || start || end_only || draining;
+
+  // The compare may retire a loading oldest group in the cycle that closes it. In a decision cycle the
+  // replayer is idle and the outer key is above the group's, so neither pause nor live holds the head here.
+  assign oldest_closing = group_valid && !group_full && inner_valid && !outer_ended && !discarding && !halted
+                          && !halt_set && (inner_empty || !same_key || inner_last);
+  assign closing_new_key = inner_record && !same_key;
 
   assign live_issue = live && append;
   assign live_finish = live && close_loading;

@@ -11,6 +11,7 @@ module lane_compare
   input  logic                 outer_beat_taken,
 
   input  logic                 inner_pop,
+  input  logic [KEY_WIDTH-1:0] inner_key,
   input  logic                 inner_last,
   input  logic                 inner_beat_taken,
 
@@ -18,6 +19,8 @@ module lane_compare
   input  logic                 group_full,
   input  logic                 group_single,
   input  logic [KEY_WIDTH-1:0] group_key,
+  input  logic                 oldest_closing,
+  input  logic                 closing_new_key,
 
   input  logic                 replay_idle,
   input  logic                 replay_pop,
@@ -46,6 +49,9 @@ module lane_compare
   logic       inner_ended;
   logic       key_less;
   logic       key_equal;
+  logic       key_greater;
+  logic       below_inner;
+  logic       passed;
   logic       decide;
   logic       outer_record;
   logic       unmatched;
@@ -56,15 +62,21 @@ module lane_compare
   // three-way compare
   assign key_less = outer_key < group_key;
   assign key_equal = outer_key == group_key;
+  assign key_greater = !key_less && !key_equal;
+  assign below_inner = outer_key < inner_key;
 
   // decisions
   assign act = result_space && !halted;
   assign decide = act && replay_idle && !discarding;
   assign outer_record = outer_valid && !outer_empty;
 
-  assign unmatched = decide && outer_record && (group_valid ? key_less : inner_ended);
+  // An oldest group that closes in this cycle retires at once, and the outer head is decided against the
+  // inner head that closes it. This saves two cycles where unmatched outer records wait for a group's end.
+  assign passed = key_greater && oldest_closing && (!closing_new_key || below_inner);
+
+  assign unmatched = decide && outer_record && (group_valid ? key_less || passed : inner_ended);
   assign matched = decide && outer_record && group_valid && key_equal;
-  assign retire = decide && outer_record && group_valid && group_full && !key_less && !key_equal;
+  assign retire = decide && outer_record && group_valid && key_greater && (group_full || oldest_closing);
   assign join_done = act && replay_idle && outer_ended && inner_ended;
 
   assign match_replay = matched && (join_type == JOIN_INNER || join_type == JOIN_LEFT_OUTER);

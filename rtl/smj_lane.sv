@@ -57,6 +57,8 @@ module smj_lane
 
   logic                    act;
   logic                    retire;
+  logic                    oldest_closing;
+  logic                    closing_new_key;
   logic                    match_replay;
   logic                    compare_issue;
   logic                    compare_flag;
@@ -156,12 +158,15 @@ module smj_lane
     .outer_empty       (outer_empty),
     .outer_beat_taken  (outer_beat_taken),
     .inner_pop         (inner_pop),
+    .inner_key         (inner_key),
     .inner_last        (inner_last),
     .inner_beat_taken  (inner_beat_taken),
     .group_valid       (group_valid),
     .group_full        (group_full),
     .group_single      (group_count == 9'd1),
     .group_key         (group_key),
+    .oldest_closing    (oldest_closing),
+    .closing_new_key   (closing_new_key),
     .replay_idle       (replay_idle),
     .replay_pop        (replay_pop),
     .result_space      (result_space),
@@ -207,6 +212,8 @@ module smj_lane
     .halt_set        (halt_set),
     .live_issue      (live_issue),
     .live_finish     (live_finish),
+    .oldest_closing  (oldest_closing),
+    .closing_new_key (closing_new_key),
     .group_valid     (group_valid),
     .group_full      (group_full),
     .group_key       (group_key),

@@ -322,6 +322,27 @@ begin
   lane.groups := lane.groups - 1;
 end;
 
+-- the inner head closes the oldest group, which is still loading, in this cycle
+function closes_oldest(now: lane_state): boolean;
+var
+  l: bank_id;
+begin
+  if now.groups != 1 | !head_valid(now.inner) | now.inner.ended then
+    return false;
+  end;
+  l := now.order[0];
+  if now.banks[l].state != LOADING then
+    return false;
+  end;
+  if !head_record(now.inner) then
+    return true;
+  end;
+  if now.inner.keys[now.inner.popped] != now.banks[l].key then
+    return true;
+  end;
+  return head_last(now.inner) & now.banks[l].size < GROUP_LIMIT;
+end;
+
 procedure start_group(b: bank_id; k: key_value; row: row_id; last: boolean);
 begin
   lane.banks[b].state := last ? FULL : LOADING;
@@ -402,6 +423,7 @@ ruleset outer_choice: offer; inner_choice: offer; result_ready: boolean do
     issued: boolean;
     progress: boolean;
     handed_over: boolean;
+    closed_early: boolean;
     live: boolean;
     loading: boolean;
     found: boolean;
@@ -425,6 +447,7 @@ ruleset outer_choice: offer; inner_choice: offer; result_ready: boolean do
     issued := false;
     progress := false;
     handed_over := false;
+    closed_early := false;
     for b: bank_id do
       read[b] := false;
       written[b] := false;
@@ -506,6 +529,21 @@ ruleset outer_choice: offer; inner_choice: offer; result_ready: boolean do
               retire_oldest();
               retired[g] := true;
               progress := true;
+            elsif closes_oldest(now) then
+              -- A group that closes in this cycle retires at once, and the outer head is
+              -- decided against the inner head that closes it.
+              retire_oldest();
+              retired[g] := true;
+              closed_early := true;
+              progress := true;
+              if !head_record(now.inner) | head_last(now.inner) & now.inner.keys[now.inner.popped] = now.banks[g].key
+                 | k < now.inner.keys[now.inner.popped] then
+                cover "outer record decided in the cycle its group closes" true;
+                if now.join = LEFT_OUTER | now.join = ANTI then
+                  issue_flagged(issued, row);
+                end;
+                pop(lane.outer, head_last(now.outer));
+              end;
             end;
           else
             g := now.order[0];
@@ -560,7 +598,15 @@ ruleset outer_choice: offer; inner_choice: offer; result_ready: boolean do
           loading := now.banks[l].state = LOADING;
         end;
         live := now.mode = LIVE & loading & now.groups = 1;
-        if !head_record(now.inner) then
+        if closed_early then
+          loading := false;
+        end;
+        if closed_early & head_record(now.inner) & now.inner.keys[now.inner.popped] = now.banks[now.order[0]].key then
+          -- the last record of a group that retired as it closed joins no group
+          cover "last record of a group that retires as it closes" true;
+          pop(lane.inner, true);
+          progress := true;
+        elsif !head_record(now.inner) then
           if loading then
             lane.banks[l].state := FULL;
             if live then
