@@ -120,6 +120,54 @@ four-state-lane: $(CHECKS_CELL_MODELS)
 four-state-engine: $(CHECKS_CELL_MODELS)
 	$(call run_four_state,engine,$(CHECKS_ENGINE_SYNTH) $(CHECKS_LANE_SYNTH))
 
+# scan shift
+# Each chain is traced in the final netlists from its scan_out back to its scan_in, and a random pattern is then
+# shifted through every chain in shift mode. A chain passes when it keeps within the plan's limit, and its scan_out
+# gives back its own scan_in after as many cycles as the trace found flops, inverted once a flop.
+SCAN_SHIFT_LIBERTY = $(wildcard $(foreach flavour,LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib*)))
+SCAN_SHIFT_SETTINGS = --liberty $(SCAN_SHIFT_LIBERTY) --models tb/fakeram_256x64.sv --limit 1000
+
+# $(1) is the level, $(2) the run's folder and $(3) the netlists, the level's own first. The result is the last line
+# of the run's log, and the shell's status variable holds the run's exit status.
+define scan_shift_run
+rm -rf $(2)/scan_shift && mkdir -p $(2)/scan_shift; \
+  python3 -B checks/scan_shift.py trace --top smj_$(1) --netlists $(3) $(SCAN_SHIFT_SETTINGS) --work $(2)/scan_shift \
+  > $(2)/scan_shift.log 2>&1 \
+  && { $(call scan_shift_simulation,$(2)/scan_shift,$(1)); echo $$? > $(2)/scan_shift/simulation.status; }; \
+  python3 -B checks/scan_shift.py judge --work $(2)/scan_shift --label $(firstword $(3)) >> $(2)/scan_shift.log 2>&1; \
+  status=$$?
+endef
+
+scan-shift-lane:
+	@$(call scan_shift_run,lane,$(CHECKS_DIR)/lane,$(CHECKS_LANE_NETLIST)); \
+	  tail -n 1 $(CHECKS_DIR)/lane/scan_shift.log; exit $$status
+
+scan-shift-engine:
+	@$(call scan_shift_run,engine,$(CHECKS_DIR)/engine,$(CHECKS_ENGINE_NETLIST) $(CHECKS_LANE_NETLIST)); \
+	  tail -n 1 $(CHECKS_DIR)/engine/scan_shift.log; exit $$status
+
+# scan shift self-test
+# Each fault is made in a copy of the lane's netlist. The check must fail on it, and its simulation must fault the
+# chains given after the fault's name and no other.
+SCAN_SHIFT_FAULTS = rerouted:2 inverted:3 swapped:0,1
+SCAN_SHIFT_SELFTEST_DIR = $(CHECKS_DIR)/scan_shift_selftest
+scan_shift_selftests = $(foreach fault,$(SCAN_SHIFT_FAULTS),scan-shift-selftest-$(firstword $(subst :, ,$(fault))))
+
+$(scan_shift_selftests): scan-shift-selftest-%:
+	@folder=$(SCAN_SHIFT_SELFTEST_DIR)/$*; mkdir -p $$folder; \
+	  python3 -B checks/scan_shift.py break --top smj_lane --netlist $(CHECKS_LANE_NETLIST) --fault $* \
+	    $(SCAN_SHIFT_SETTINGS) --output $$folder/smj_lane.v > $$folder/break.log 2>&1 \
+	    || { echo "scan_shift self-test $*: FAIL, $$(tail -n 1 $$folder/break.log)"; exit 1; }; \
+	  $(call scan_shift_run,lane,$$folder,$$folder/smj_lane.v); \
+	  python3 -B checks/scan_shift.py expect --fault $* --failing $(patsubst $*:%,%,$(filter $*:%,$(SCAN_SHIFT_FAULTS))) \
+	    --work $$folder/scan_shift --log $$folder/scan_shift.log
+
+scan-shift: scan-shift-lane scan-shift-engine
+scan-shift-selftest: $(scan_shift_selftests)
+
+.PHONY: scan-shift scan-shift-selftest $(scan_shift_selftests)
+
 slvt-share: slvt-share-lane slvt-share-engine
 hold-buffers: hold-buffers-lane hold-buffers-engine
 b0-readiness: b0-readiness-lane b0-readiness-engine
@@ -127,7 +175,8 @@ clock-slew: clock-slew-lane clock-slew-engine
 four-state: four-state-lane four-state-engine
 
 CHECKS_TARGETS = slvt-share-lane slvt-share-engine hold-buffers-lane hold-buffers-engine b0-readiness-lane \
-  b0-readiness-engine clock-slew-lane clock-slew-engine flat-timing core-skew four-state-lane four-state-engine
+  b0-readiness-engine clock-slew-lane clock-slew-engine flat-timing core-skew four-state-lane four-state-engine \
+  scan-shift-lane scan-shift-engine
 
 # Every check runs, and the target fails when any of them fails.
 own-checks:

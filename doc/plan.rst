@@ -696,22 +696,28 @@ file.
      - ports
    * - lane
      - 4
-     - 2,984
+     - 3,373
      - 841 to 844, run lane-route-2
      - ``scan_in[3:0]``, ``scan_out[3:0]``
    * - top
      - 12
-     - 8,828 by RTL count
-     - about 736, estimate
+     - 8,828
+     - 732 to 736, run engine-full-1
      - bits 43 to 32
    * - engine
      - 44
-     - 32,700
+     - 35,812
      -
      - ``scan_in[43:0]``, ``scan_out[43:0]``
 
 Lane ``k`` takes bits ``4k+3`` to ``4k`` of the engine's scan ports. The
-synchronizers are on no chain. Every clock gate is an ``ICGx1_ASAP7_75t_L``
+synchronizers are on no chain. A chain of odd length gives its ``scan_in``
+back inverted at ``scan_out``, because the scan flops have only an inverting
+output. The scan shift simulation (``make scan-shift``) traces every chain in
+each level's final netlist and shifts a random pattern through it in shift
+mode. It fails on a broken, swapped or wrongly inverted chain, and on any scan
+flop that is on no chain (``make scan-shift-selftest`` shows it failing on
+three such faults). Every clock gate is an ``ICGx1_ASAP7_75t_L``
 behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable, so every
 gate is open while shifting.
 
