@@ -511,7 +511,9 @@ ports.
 Lane routing and the M6 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane routes signals on M1 to M6. Every third M6 track is blocked for the
+The lane routes signals on M2 to M6 and reaches the cells' M1 pins by vias
+alone, because a router jog on M1 over a pin breaks the rule that the M1
+around a V0 cut be exactly as wide as the cut (run lane-full-4). Every third M6 track is blocked for the
 lane in the bands between the M6 supply strap pairs, stopping 0.192 um short of
 each pair, and the same track index repeats over the die so that the top's
 buses run straight across the lane. The six strap pairs, 1.184 um wide at a

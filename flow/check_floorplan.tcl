@@ -25,7 +25,7 @@ proc microns {value} {
 # settings against the plan
 judge settings [expr {$start_utilization == 0.52 && $die_aspect == 2.0 && $scan_chains == 4
   && $scan_chain_limit == 1000 && $pin_layers eq {M3 M5} && $reserved_layer eq "M6" && $reserved_every == 3
-  && $min_routing_layer eq "M1" && $max_routing_layer eq "M6"}] \
+  && $min_routing_layer eq "M2" && $max_routing_layer eq "M6"}] \
   "utilization $start_utilization, aspect $die_aspect, $scan_chains chains of $scan_chain_limit, pins on $pin_layers, every $reserved_every $reserved_layer track, $min_routing_layer-$max_routing_layer"
 
 # outline and start utilization

@@ -64,7 +64,9 @@ set pin_groups {
 set clock_port clk
 
 # routing
-set min_routing_layer M1
+# Signals start on M2, as in a stock block. A jog that the router laid on M1 over a cell pin widened the M1 around the
+# cell's V0 cut, which the deck's V0.M1.AUX.3 forbids.
+set min_routing_layer M2
 set max_routing_layer M6
 set reserved_layer M6
 set reserved_every 3
