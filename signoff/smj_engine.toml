@@ -1,5 +1,7 @@
 include = "signoff/smj_engine.limits.toml"
 design = "designs/smj_engine.json"
+# cfg_clk is clk divided by two in the chip's clock generator, with its rising edges on those of clk
+related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/engine/1_synth.v"
@@ -76,6 +78,16 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers in shift mode, where the tester holds both resets high"
+
+[[allow]]
+what = "constant_output"
+names = ["res0_tuser[3]", "res1_tuser[3]", "s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "res0 carries lanes 0 to 3 and res1 lanes 4 to 7, so the top bit of the lane number is fixed on each port, and the slave answers only OKAY or SLVERR"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are word aligned and address bits 1:0 are ignored, as the interface specification states"
 
 [[inserted]]
 hold = { scan_en = 0 }
