@@ -9,12 +9,9 @@ CHECKS_STA = sta -threads $(CHECK_THREADS) -no_init -no_splash -exit
 include tools/checks.mk
 
 # databases
-# The lane is read as the routed flow leaves it. The engine's routed flow is still to come, so its SLVT share and
-# hold buffers read its placed DEF, and its B0 readiness, clock slew, flat timing and core skew fail until its
-# routed DEF, final netlist and SPEFs exist under the lane's names. The checks run in OpenROAD, which cannot read
-# the router's .odb, so they take DEFs.
+# Each level is read as its routed flow leaves it. The checks run in OpenROAD, which cannot read the router's .odb,
+# so they take DEFs.
 CHECKS_LANE_LAYOUT ?= build/lane/7_final.def
-CHECKS_ENGINE_PLACED ?= build/engine/4_place.def
 CHECKS_ENGINE_LAYOUT ?= build/engine/7_final.def
 CHECKS_LANE_NETLIST ?= build/lane/7_final.v
 CHECKS_ENGINE_NETLIST ?= build/engine/7_final.v
@@ -44,14 +41,14 @@ slvt-share-lane:
 	$(call run_check,slvt_share,lane,$(CHECKS_OPENROAD),CHECK_LAYOUT=$(CHECKS_LANE_LAYOUT))
 
 slvt-share-engine:
-	$(call run_check,slvt_share,engine,$(CHECKS_OPENROAD),CHECK_LAYOUT=$(CHECKS_ENGINE_PLACED) $(checks_engine_views))
+	$(call run_check,slvt_share,engine,$(CHECKS_OPENROAD),CHECK_LAYOUT=$(CHECKS_ENGINE_LAYOUT) $(checks_engine_views))
 
 # hold buffers
 hold-buffers-lane:
 	$(call run_check,hold_buffers,lane,$(CHECKS_OPENROAD),CHECK_LAYOUT=$(CHECKS_LANE_LAYOUT))
 
 hold-buffers-engine:
-	$(call run_check,hold_buffers,engine,$(CHECKS_OPENROAD),CHECK_LAYOUT=$(CHECKS_ENGINE_PLACED) $(checks_engine_views))
+	$(call run_check,hold_buffers,engine,$(CHECKS_OPENROAD),CHECK_LAYOUT=$(CHECKS_ENGINE_LAYOUT) $(checks_engine_views))
 
 # B0 readiness
 b0-readiness-lane:
