@@ -25,8 +25,8 @@ help:
 
 # sign-off of the function at both levels
 ci-function:
-	signoff run signoff/smj_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_function
-	signoff run signoff/smj_engine.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine_function
+	signoff run signoff/smj_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_function
+	signoff run signoff/smj_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine_function
 
 # the lane through placement, its equivalence and its floorplan targets
 ci-lane-flow: lane-place lane-equivalence lane-floorplan-check
