@@ -211,7 +211,8 @@ cells of failing paths, and then returns the SLVT cells with the most slack to
 LVT until the share is within 28%. The first lane placement (run lane-place-1)
 met setup at the slow corner with 85.8 ps of slack on ideal clocks, its worst
 path in the 48-bit counter increment, and the routed lane signed off with
-88.6 ps (run lane-route-2), so no cell was swapped and the lane has no SLVT. Paths through the SRAMs are timed on their
+95.2 ps (run lane-full-6), so no cell was swapped and the lane has no SLVT.
+Paths through the SRAMs are timed on their
 typical-only model with a 10% derate, so their slack is an estimate.
 
 Replay
@@ -405,8 +406,8 @@ cells at synthesis are about a quarter of the plan's figure.
 
 The built figures are those of run lane-place-1, at a FIFO depth of 8. Its
 cell count excludes taps and SRAMs and includes the buffers of placement
-repair. At the chosen depth of 10 the routed lane has 12,577 cells, hold
-buffers included, and a die of 139.32 by 69.66 um (run lane-route-2).
+repair. At the chosen depth of 10 the routed lane has 12,708 cells, hold
+buffers included, and a die of 139.32 by 69.66 um (run lane-full-6).
 
 Lane outline
 ~~~~~~~~~~~~
