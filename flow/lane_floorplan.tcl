@@ -190,6 +190,26 @@ foreach name $pin_names {
 }
 puts [format "Pins: %d signal pins and the clock, %.3f um apart" [llength $pin_names] $step]
 
+# pin keep-outs
+# The tracks on either side of each pin are blocked for the lane's own wires along the pin. With lane metal on such a
+# track, the top's router could reach the pin only by a via on it, whose landing broke the M5 spacing in every lane
+# copy. The abstract leaves these blockages out.
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni $pin_layers} {
+        continue
+      }
+      set pitch [$layer getPitch]
+      foreach side {-1 1} {
+        set x_min [expr {[$box xMin] + $side * $pitch}]
+        odb::dbObstruction_create $block $layer $x_min [$box yMin] [expr {$x_min + [$box dx]}] [$box yMax]
+      }
+    }
+  }
+}
+
 # routing layers and M6 reservation
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Every third M6 track is blocked for the lane in the bands between the M6 supply straps, for the top's buses across the lane.

@@ -51,6 +51,14 @@ foreach obstruction [$block getObstructions] {
 if {[llength $kept] == 0} {
   fail "the lane has no $reserved_layer tracks kept for the top"
 }
+
+# The keep-outs beside the pins are the lane's own, and are not shown to the top.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] in $pin_layers} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 set pins {}
 foreach net {VDD VSS} {
   foreach pin [[$block findBTerm $net] getBPins] {
