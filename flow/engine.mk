@@ -42,7 +42,7 @@ engine_inputs_place = $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SDC) flow/engine_place.tc
   flow/lane_checks.tcl $(ENGINE_COMMON)
 engine_inputs_cts = $(ENGINE_DIR)/4_place.odb $(ENGINE_SDC) flow/engine_cts.tcl $(ENGINE_TIMING) $(ENGINE_COMMON)
 engine_inputs_route = $(ENGINE_DIR)/5_cts.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_route.tcl $(ENGINE_TIMING) \
-  $(ENGINE_COMMON)
+  $(ENGINE_COMMON) runs/signoff.csv
 engine_inputs_detail = $(ENGINE_DIR)/6_global.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_detail.tcl $(ENGINE_TIMING) \
   $(ENGINE_COMMON)
 engine_inputs_final = $(ENGINE_DIR)/6_route.odb $(ENGINE_SDC) flow/engine_final.tcl $(ENGINE_TIMING) $(ENGINE_COMMON)

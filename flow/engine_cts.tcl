@@ -4,6 +4,7 @@ source $flow_dir/engine_timing.tcl
 
 read_engine_corners
 read_db $build_dir/4_place.odb
+pad_cells
 read_constraints $::env(ENGINE_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -77,6 +78,7 @@ proc register_sinks {net} {
 
 # Port budgets follow the tree once the constraints are read again, on estimates of the tree's wires.
 proc build_clock_tree {} {
+  set_max_transition -clock_path $::clock_max_transition [all_clocks]
   clock_tree_synthesis -root_buf $::clock_buffer -buf_list $::clock_buffer -sink_clustering_size $::clock_sink_cluster \
     -distance_between_buffers $::clock_buffer_distance {*}$::clock_tree_options
   foreach inst [[ord::get_db_block] getInsts] {

@@ -25,6 +25,7 @@ proc time_extracted {} {
 
 read_engine_corners
 read_db $build_dir/6_global.odb
+pad_cells
 set ::clock_tree_built 1
 read_constraints $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
@@ -61,6 +62,36 @@ if {$missed > 0} {
   time_extracted
   report_engine_timing "Hold on extracted wires"
   puts "Hold on extracted wires: $added hold buffers for $missed ends"
+}
+
+# transitions after the hold repair
+# A hold buffer placed far from its loads can drive a long wire past the limit, and a clock root can pass the clock
+# limit by a picosecond once the wires are extracted. The driver of each net with a load over the limit takes a
+# stronger cell, a hold buffer a plain buffer and a clock buffer the next size up. Design repair over the whole top
+# at this stage added about 9,700 buffers and broke hold.
+tee -variable limits {report_check_types -max_slew -violators}
+set stronger {}
+foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $limits] {
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set master [get_property $cell ref_name]
+  if {$master eq $clock_buffer} {
+    dict set stronger [get_full_name $cell] $strong_clock_buffer
+  } elseif {[string match HB* $master]} {
+    dict set stronger [get_full_name $cell] $slew_hold_buffer
+  }
+}
+if {[dict size $stronger] > 0} {
+  global_route -start_incremental
+  dict for {name master} $stronger {
+    replace_cell [get_cells $name] $master
+  }
+  detailed_placement
+  global_route -end_incremental
+  puts "Transitions: [route_in_detail] violations"
+  time_extracted
+  report_engine_timing "Transitions"
+  puts "Transitions: [dict size $stronger] drivers made stronger"
 }
 
 # fillers

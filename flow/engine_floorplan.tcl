@@ -87,21 +87,33 @@ foreach row {{0 1 2 3} {4 5 6 7}} {
 # pins
 # A lane's fabric streams enter on the die edge straight above or below its own stream pins, in their order,
 # so that they run over the lane on M7 alone. Results leave east and the rest enter west.
-# The power grid's M7 straps, VSS and VDD in turn, cover about a tenth of the M7 tracks from edge to edge, and a pin
-# on one of these tracks had to be reached by M1 and M2 round the lane. Pins skip the tracks that a strap covers.
+# The M7 straps, VSS and VDD pairs of the lanes' own over each lane and the top's in turn over the spine, each cover
+# about a tenth of the M7 tracks. A pin on a track that a lane's strap covers had to be reached by M1 and M2 round the
+# lane, and wires that came down on a track that a spine strap covers left shorts where they turned at the lane's edge.
+# Pins skip the tracks that either covers.
 set m7 [$tech findLayer M7]
 set m7_pitch [$m7 getPitch]
 set m7_offset [lindex [[$block findTrackGrid $m7] getGridX] 0]
-set strap_first [expr {round(($core_margin + $m7_strap_offset) * $dbu)}]
-set strap_step [expr {round($m7_strap_pitch / 2 * $dbu)}]
+set strap_offset [expr {round([lane_strap_offset $lane_width] * $dbu)}]
+set strap_pitch [expr {round($lane_strap_pitch * $dbu)}]
+set strap_pair [expr {round(($m7_strap_width + $lane_strap_spacing) * $dbu)}]
+set spine_strap_first [expr {round(($core_margin + $m7_strap_offset) * $dbu)}]
+set spine_strap_step [expr {round($m7_strap_pitch / 2 * $dbu)}]
 set strap_reach [expr {round($m7_strap_width / 2 * $dbu) + [$m7 getSpacing] + [$m7 getWidth] / 2}]
-proc under_strap {x} {
-  set offset [expr {($x - $::strap_first) % $::strap_step}]
-  return [expr {$offset < $::strap_reach || $::strap_step - $offset < $::strap_reach}]
+proc under_strap {x lane_x} {
+  set offset [expr {($x - $lane_x - $::strap_offset) % $::strap_pitch}]
+  foreach center [list 0 $::strap_pair $::strap_pitch] {
+    if {abs($offset - $center) < $::strap_reach} {
+      return 1
+    }
+  }
+  set offset [expr {($x - $::spine_strap_first) % $::spine_strap_step}]
+  return [expr {$offset < $::strap_reach || $::spine_strap_step - $offset < $::strap_reach}]
 }
 set edge_pins {}
 for {set k 0} {$k < 8} {incr k} {
   set lane [lindex $lanes $k]
+  set lane_x [[$lane getBBox] xMin]
   set y [expr {$k < 4 ? $die_height - $pin_length / 2 : $pin_length / 2}]
   set terms {}
   foreach term [$lane getITerms] {
@@ -118,7 +130,7 @@ for {set k 0} {$k < 8} {incr k} {
     lassign $entry port x
     set track [expr {$m7_offset + round(double($x - $m7_offset) / $m7_pitch) * $m7_pitch}]
     set track [expr {max($track, $last_x + 2 * $m7_pitch)}]
-    while {[under_strap $track]} {
+    while {[under_strap $track $lane_x]} {
       incr track $m7_pitch
     }
     place_pin -pin_name $port -layer M7 -location [list [expr {$track / double($dbu)}] $y] \

@@ -153,21 +153,38 @@ make_region configuration [$core xMin] [$core yMin] [expr {$west_end - $halo}] [
 # and its wire would then cross the lane, where only M7 is free.
 set_dont_touch [get_nets -of_objects [get_ports {outer_t* inner_t*} -filter "direction == input"]]
 
+# pin corners
+# The partial blockages steer global placement only. They are taken out after it, since check_placement counts each
+# tap under them as a fault.
+set corners {}
+foreach name $lane_names {
+  lassign [lane_box $name] x0 y0 x1 y1
+  set corner_x0 [expr {($x0 - $halo) / double($dbu)}]
+  set corner_x1 [expr {($x0 + $corner_width * $dbu) / double($dbu)}]
+  lassign [expr {$y0 > $spine_middle ? [list $spine_middle $y0] : [list $y1 $spine_middle]}] corner_y0 corner_y1
+  lappend corners [create_blockage -region [list $corner_x0 [expr {$corner_y0 / double($dbu)}] $corner_x1 \
+    [expr {$corner_y1 / double($dbu)}]] -max_density $corner_density]
+}
+pad_cells
+
 # first placement, for the chains
 global_placement -density $place_density {*}$global_placement_options
 source $flow_dir/scan_stitch.tcl
 global_connect
 
 # timing-driven placement
-global_placement -timing_driven -skip_initial_place -density $place_density {*}$global_placement_options
+global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density {*}$global_placement_options
+foreach corner $corners {
+  odb::dbBlockage_destroy $corner
+}
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_design {*}$repair_design_options -max_wire_length $repair_wire_length
 
 # Nets held constant by case analysis get no wire in the estimate, so the trees of scan_en and test_mode,
 # which reach every scan flop and every lane, are repaired with the case analysis lifted and the constraints read again.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design {*}$repair_design_options
+repair_design {*}$repair_design_options -max_wire_length $repair_wire_length
 read_constraints $::env(ENGINE_SDC)
 detailed_placement
 

@@ -4,6 +4,7 @@ source $flow_dir/engine_timing.tcl
 
 read_engine_corners
 read_db $build_dir/5_cts.odb
+pad_cells
 set ::clock_tree_built 1
 read_constraints $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
@@ -21,7 +22,6 @@ proc route_globally {} {
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment M1 $m1_route_adjustment
 lassign [route_globally] overflow route_log
 set file [open $reports/global_route.txt w]
 puts $file $route_log
@@ -34,7 +34,7 @@ report_engine_timing "Global route"
 # Design repair is not run again here. On global routes it rebuffered the long wires that cross the spine
 # and left setup 1.4 ns short, so only the nets over the transition target get a buffer.
 global_route -start_incremental
-balance_cfg_clock -global_routing
+balance_cfg_clock -global_routing $cfg_clock_route_lead
 # Setup repair keeps to normal effort here, which moves no cells away from the leaves of the tree.
 if {[worst_slack ss max] < 0} {
   repair_timing -setup -skip_last_gasp
@@ -59,10 +59,21 @@ report_clock_skew -include_internal_latency -digits 1 > $reports/route_clock.txt
 
 # drop estimate
 # The platform gives M8 and M9 no resistance, which stops the drop analysis. These are the extraction rules' values.
+# Sign-off feeds each supply over the whole of its M9 pins and counts each lane at the power of the lane's own sign-off,
+# which the lane's timing view leaves out, so the estimate does the same.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+set file [open $lane_record]
+set record [read $file]
+close $file
+if {![regexp -line "^$lane_master,power_mw,(\[\\d.\]+)$" $record - lane_power]} {
+  fail "$lane_record has no power_mw of $lane_master"
+}
+foreach lane $lane_names {
+  set_pdnsim_inst_power -inst $lane -power [expr {$lane_power / 1000.0}] -corner ss
+}
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -voltage_file $reports/ir_$net.csv
+  analyze_power_grid -net $net -corner ss -source_type FULL -voltage_file $reports/ir_$net.csv
 }
 
 report_engine_timing "Repaired global route"

@@ -58,10 +58,10 @@ set pin_corner_space 2.16
 set pin_length 0.3
 
 # routing
-set signal_layers M1-M7
+# Signals start on M2, as in the lane. Jogs that the router laid on M1 over cell pins broke the deck's V0.M1.AUX.3 and
+# the router's M1 corner spacing in the merge regions.
+set signal_layers M2-M7
 set clock_layers M4-M7
-# M1 is mostly cell pins, so the global router counts half of its tracks
-set m1_route_adjustment 0.5
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -77,12 +77,27 @@ set m8_strap_width 1.6
 set m8_strap_pitch 8.64
 set m9_strap_width 1.6
 set m9_strap_pitch 8.64
+set lane_strap_pitch 10.8
+set lane_strap_spacing 0.256
+# V6 cuts 0.032 wide at this pitch stand 46 nm apart, and V8 cuts 0.04 wide 74 nm
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+# the lane's sign-off figures, with its power
+set lane_record runs/signoff.csv
 
 # placement
-set place_density 0.55
+# Outside the merge regions the spine is about a tenth full, so a low target and routability-driven placement spread the
+# stream slices, which had piled against the ends of their regions at 50 to 85% in 2 um columns.
+set place_density 0.35
 set global_placement_options [expr {[info exists ::env(ENGINE_PLACEMENT_OPTIONS)] ? $::env(ENGINE_PLACEMENT_OPTIONS) : ""}]
 set repair_design_options [expr {[info exists ::env(ENGINE_REPAIR_OPTIONS)] ? $::env(ENGINE_REPAIR_OPTIONS) : ""}]
 set region_density 0.6
+# Cells piled up to 80% in a 2 um column of the spine at each lane's first pins, where its stream region begins, the
+# result buses and the channels' repeaters pass, and the router left its shorts. The placer keeps that corner,
+# from the channel's edge into the lane's span, under this density, and every cell keeps a free site on each side.
+set corner_width 8.64
+set corner_density 30
+set cell_padding 1
 set dont_use_cells {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*
@@ -96,25 +111,38 @@ set scan_chain_limit 1000
 # Clock wires are estimated as M5 (19 ohm/um), since the platform's 51 ohm/um overstates the tree's delay.
 set clock_wire_layer M5
 set clock_buffer BUFx12f_ASAP7_75t_L
+set strong_clock_buffer BUFx16f_ASAP7_75t_L
+set slew_hold_buffer BUFx4_ASAP7_75t_L
 set clock_tree_options [expr {[info exists ::env(ENGINE_CLOCK_TREE_OPTIONS)] ? $::env(ENGINE_CLOCK_TREE_OPTIONS) : ""}]
 # Leaves of 64 registers in the merge regions, which are 60% full, reach 90 ps of clock transition against the SDC's 80.
 set clock_sink_cluster 24
 # Trunk wires of 100 to 140 um on M4 reached 111 ps of transition on global routes.
 set clock_buffer_distance 60
+# The tree aims at the SDC's 80 ps unless told, which left 77 ps at SS on clock pins that sign-off holds to 60 ps at TT.
+set clock_max_transition 60
 set clock_gate ICGx4_ASAP7_75t_L
 set clock_ports {clk cfg_clk}
 set cfg_clock_pin u_cfg_clock_mux.u_select/B2
+# The routed core tree came out 50 to 60 ps faster than its global-route estimate and the cfg_clk chain about 10 ps,
+# which left the cfg_clk registers 33 to 53 ps late. At global route the chain is balanced this far ahead.
+set cfg_clock_route_lead 40
 
 # repair after the tree
 # Repair aims at the B0 revision's transition and hold margin. The SDC keeps its own limit of 150 ps.
 set repair_max_transition 110
-set hold_margin 10
+# Spine wires between lane corners, about a lane step long, were routed partly on M2 and reached 243 ps.
+# Design repair keeps a margin under the target and cuts wires at this length.
+set repair_slew_margin 10
+set repair_wire_length 80
+# Hold is repaired to 15 ps, above the B0 revision's 10. The sign-off read the fabric inputs into the stream slices
+# about 12 ps worse than the flow did, and missed hold there by 1.5 ps at FF after a repair to 10 ps.
+set hold_margin 15
 set hold_repair_options [expr {[info exists ::env(ENGINE_HOLD_OPTIONS)] ? $::env(ENGINE_HOLD_OPTIONS) : ""}]
 # The kit's hold buffers are barred with the other thin cells, but they give the most delay for their area.
 set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set port_buffer BUFx2_ASAP7_75t_L
-# A fabric output's buffer drives the whole wire over its lane.
-set fabric_output_buffer BUFx6f_ASAP7_75t_L
+# A fabric output's buffer drives the whole wire over its lane and the port's 10 fF, where a BUFx6f gave 152 ps at SS.
+set fabric_output_buffer BUFx12f_ASAP7_75t_L
 set slew_buffer BUFx12f_ASAP7_75t_L
 # test inputs that both modes hold by case analysis
 set case_ports {scan_en test_mode}
@@ -137,6 +165,16 @@ proc hook {name} {
   if {[llength [info commands ::hooks::$name]] > 0} {
     ::hooks::$name
   }
+}
+
+proc pad_cells {} {
+  set_placement_padding -global -left $::cell_padding -right $::cell_padding
+}
+
+# x of a lane's first M7 strap, from the lane's origin, so that a VSS and VDD pair stands over its middle
+proc lane_strap_offset {lane_width} {
+  set pair [expr {$::m7_strap_width + $::lane_strap_spacing}]
+  return [expr {fmod($lane_width / 2 - $pair / 2, $::lane_strap_pitch)}]
 }
 
 # Both corners in one session, for repair and reports after the tree.

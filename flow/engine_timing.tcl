@@ -8,7 +8,7 @@ proc repair_engine_design {parasitics} {
   unset_case_analysis [get_ports $::case_ports]
   set_max_transition $::repair_max_transition [current_design]
   estimate_parasitics $parasitics
-  repair_design {*}$::repair_design_options
+  repair_design {*}$::repair_design_options -slew_margin $::repair_slew_margin -max_wire_length $::repair_wire_length
   read_constraints $::env(ENGINE_SDC)
   set_propagated_clock [all_clocks]
   set_max_transition $::repair_max_transition [current_design]
@@ -26,16 +26,16 @@ proc repair_engine_setup {parasitics} {
 # The tree builder takes the clock multiplexer as a leaf of the core clock's tree and leaves the cfg_clk port with one
 # buffer, so the configuration registers are clocked some 300 ps before the core registers. Clock buffers are chained
 # at the multiplexer's cfg_clk input, or taken out of the chain, until the mean arrivals of both clocks' registers
-# meet at the slow corner. Returns the buffers in the chain.
+# meet at the slow corner, or the cfg_clk registers lead by the given time. Returns the buffers in the chain.
 proc cfg_clock_lag {parasitics core_mean cfg_pins} {
   estimate_parasitics $parasitics
   return [expr {$core_mean - [lindex [spread [clock_arrivals ss cfg_clk $cfg_pins]] 1]}]
 }
 
-proc balance_cfg_clock {parasitics} {
+proc balance_cfg_clock {parasitics {lead 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
-  set core_mean [lindex [spread [clock_arrivals ss core_clk [register_clock_pins core_clk]]] 1]
+  set core_mean [expr {[lindex [spread [clock_arrivals ss core_clk [register_clock_pins core_clk]]] 1] - $lead}]
   set cfg_pins [register_clock_pins cfg_clk]
   set lag [expr {$core_mean - [lindex [spread [clock_arrivals ss cfg_clk $cfg_pins]] 1]}]
   lassign [[$block findInst [lindex [split $::cfg_clock_pin /] 0]] getLocation] x y
@@ -71,13 +71,15 @@ proc balance_cfg_clock {parasitics} {
       break
     }
   }
-  puts [format "cfg_clk: %d buffers, %.1f ps from core_clk at SS" [expr {[llength $chain] + [llength $added]}] $lag]
+  puts [format "cfg_clk: %d buffers, %.1f ps from its aim at SS, %.1f ps ahead of core_clk" \
+    [expr {[llength $chain] + [llength $added]}] $lag $lead]
   return [expr {[llength $chain] + [llength $added]}]
 }
 
 # Setup repair leaves a few nets over the transition target, and design repair run again rebuffers the long wires
-# that setup repair has just mended. Each of these nets gets a buffer beside its driver instead.
-# The fabric wires over the lanes stay as they are.
+# that setup repair has just mended. Each of these nets gets a buffer instead, beside its driver, or halfway to its
+# farthest load where the net is longer than the repair's wire length, since a buffer at the driver of a long spine wire
+# left 243 ps at its end. The fabric wires over the lanes stay as they are.
 proc buffer_slow_nets {parasitics} {
   estimate_parasitics $parasitics
   unset_case_analysis [get_ports $::case_ports]
@@ -96,10 +98,54 @@ proc buffer_slow_nets {parasitics} {
   read_constraints $::env(ENGINE_SDC)
   set_propagated_clock [all_clocks]
   set nets [lsort -unique $nets]
+  set dbu [$block getDefUnits]
   foreach net $nets {
-    insert_buffer -buffer_cell $::slew_buffer -net $net -buffer_name slew_buffer -net_name slew_buffer
+    set location [halfway [$block findNet $net] [expr {$::repair_wire_length * $dbu}]]
+    if {$location eq ""} {
+      insert_buffer -buffer_cell $::slew_buffer -net $net -buffer_name slew_buffer -net_name slew_buffer
+    } else {
+      insert_buffer -buffer_cell $::slew_buffer -net $net -location $location -buffer_name slew_buffer -net_name slew_buffer
+    }
   }
   return [llength $nets]
+}
+
+# middle between a net's driver and its farthest load in microns, or nothing where that load is nearer than the length
+proc halfway {net length} {
+  set driver {}
+  set loads {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+      set box [[$term getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[$term isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend loads [list $x $y]
+    }
+  }
+  if {$driver eq "" || [llength $loads] == 0} {
+    return ""
+  }
+  lassign $driver x0 y0
+  set far 0
+  foreach load $loads {
+    lassign $load x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $far} {
+      set far $distance
+      set x1 $x
+      set y1 $y
+    }
+  }
+  if {$far < $length} {
+    return ""
+  }
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
 }
 
 proc repair_engine_hold {parasitics} {
