@@ -13,7 +13,7 @@ smj_lane,exceptions,4
 smj_lane,hold_slack_ns,0.009007
 smj_lane,period_ns,1.111
 smj_lane,power_mw,24.0721
-smj_lane,setup_slack_ns,0.095224
+smj_lane,setup_slack_ns,0.095383
 smj_lane,synth_cells,8527
 smj_lane,timed_endpoints,14584
-smj_lane,wire_length_um,121796
+smj_lane,wire_length_um,121794
