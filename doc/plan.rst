@@ -530,8 +530,8 @@ Engine outline
 The lanes sit in two rows of four. Lanes 0 to 3 are in the upper row, mirrored
 about the x axis (``MX``), and lanes 4 to 7 in the lower row (``R0``), so every
 pin edge faces the spine between the rows. The figures below follow from the
-floorplan script and the lane's size. They are planning estimates until the
-engine's first run.
+floorplan script and the lane's size, and were the plan before the engine's
+first run. The built outline follows the table.
 
 .. list-table::
    :header-rows: 1
@@ -579,11 +579,22 @@ data, ``scan_en``, ``test_mode``), 137 in all. With 1,313 wires on 1,469 tracks
 the use is 89%. The engine's first global route decides whether the spine must
 grow.
 
+As built, the spine is 75.048 um high and the channels 9.864 um wide, which
+gives a die of 624.132 by 216.540 um (135,150 um2, run engine-full-2). With a
+spine of 47 or 59 um the buses past lanes 3 and 7 fell to M2 and the global
+route overflowed, or detailed routing stalled near 950 markers (run
+engine-full-1).
+
 Each lane's stream slices are placed in the spine beside its input pins, and
 the transit slices and merge of each port under the result pins of lanes 3 and
 7. The output slices are in the east column beside their port's pins, and the
 configuration in the west column. Soft blockages keep the top's logic out of
-the channels, which are left to repeaters.
+the channels, which are left to repeaters. Cells piled up to 80% in 2 um
+columns of the spine at each lane's first pins, where the result buses, the
+channels' repeaters and the stream slices meet, and the router left its shorts
+there (run engine-full-1). Global placement therefore keeps each pin corner
+under 30% density by a partial blockage, every cell has a free site on either
+side, and the target density is 0.35.
 
 Engine pins
 ~~~~~~~~~~~
@@ -651,7 +662,13 @@ The SRAMs draw 12 mW a lane and 96 mW an engine at that figure.
      - 0.54 um
    * - top
      - M7
-     - straps, landing on the lanes' M6 pins
+     - straps over the spine and the columns
+     - 0.544 um
+     - 10.8 um
+   * - top
+     - M7
+     - VDD and VSS strap pairs over each lane, 0.256 um apart, one pair over
+       the lane's middle, landing on its M6 pins
      - 0.544 um
      - 10.8 um
    * - top
@@ -670,11 +687,19 @@ rails join the M5 straps. Stacks straight from M1 to M5 left V1 cuts without
 the M2 end cap that the deck wants next to the cells' own V1 cuts (27 V1.S.3
 markers in run lane-route-1, none in lane-route-2). The top's rails join its M7
 straps directly, because M4 to M6 in the spine are kept for the buses along it.
-The V6 cuts onto the lanes' pins use a 0.078 um pitch and the V8 cuts a
-0.114 um pitch, because the default pitches break the deck's spacing. The
-platform gives M8 and M9 no resistance, so the engine's drop estimate in the
-flow sets them from the extraction rules. No drop has been computed yet at
-either level.
+These stacks keep M3 to M6 at their least width, so that a column of them leaves
+the vertical tracks to the lanes' pins. Every V6 cut, in the stacks and onto the
+lanes' pins, uses a 0.078 um pitch and the V8 cuts a 0.114 um pitch, because the
+default pitches break the deck's spacing (47,012 V6 markers in run
+engine-full-1). The platform gives M8 and M9 no resistance, so the engine's drop
+estimate in the flow sets them from the extraction rules.
+
+The drop analysis draws each lane's current at the middle of each of its M6
+supply pins. With the top's M7 straps at fixed places, that middle lay up to
+5.4 um along the pin from the nearest strap, and the top's drop was 2.43% on
+VDD and 2.54% on VSS (run engine-full-1). The lane-relative strap pairs put a
+VDD and a VSS strap over every lane's middle. The drops of both levels are in
+the runs table.
 
 Test and clock gating
 ---------------------
