@@ -44,7 +44,7 @@ started.
 | SLVT share | at most 28% a level | 0% lane, 0% top | lane-full-7, engine-full-2 | met |
 | B0 readiness | at most 4% of cells to change | 0 lane, 12 cells (0.02%) top | lane-full-7, engine-full-2 | met |
 | scan chains | at most 1,000 flops, every chain shifts | 4 lane chains of 841 to 844, 12 top chains of 732 to 736 | lane-full-7, engine-full-2 | met |
-| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, clock-pin slew at TT 61.4 ps against 60 and the record open | engine-full-2 | open |
+| engine sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, clock-pin slew at TT 61.4 ps against 60 (figures recorded by engine-full-3) | engine-full-2, engine-full-3 | open |
 | engine throughput | at least 1995 tuples a kcycle | 2000 | bench run workload | met |
 | lane record and replay rates | at least 995 a kcycle | 1000, 996 | bench run rate | met |
 | lane latency | at most 10 cycles | 10 | bench run latency | met |
