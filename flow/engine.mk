@@ -40,7 +40,8 @@ engine_inputs_floorplan = $(ENGINE_DIR)/1_synth.v $(LANE_VIEWS) flow/engine_floo
 engine_inputs_pdn = $(ENGINE_DIR)/2_floorplan.odb flow/engine_pdn.tcl $(ENGINE_COMMON)
 engine_inputs_place = $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SDC) flow/engine_place.tcl flow/scan_stitch.tcl \
   flow/lane_checks.tcl $(ENGINE_COMMON)
-engine_inputs_cts = $(ENGINE_DIR)/4_place.odb $(ENGINE_SDC) flow/engine_cts.tcl $(ENGINE_TIMING) $(ENGINE_COMMON)
+engine_inputs_cts = $(ENGINE_DIR)/4_place.odb $(ENGINE_SDC) flow/engine_cts.tcl flow/scan_order.tcl $(ENGINE_TIMING) \
+  $(ENGINE_COMMON)
 engine_inputs_route = $(ENGINE_DIR)/5_cts.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_route.tcl $(ENGINE_TIMING) \
   $(ENGINE_COMMON) runs/signoff.csv
 engine_inputs_detail = $(ENGINE_DIR)/6_global.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_detail.tcl $(ENGINE_TIMING) \

@@ -53,7 +53,7 @@ foreach bterm [$block getBTerms] {
 }
 # fabric wires over the lanes stay as they are
 set_dont_touch [get_nets -of_objects [get_ports {outer_t* inner_t*} -filter "direction == input"]]
-detailed_placement
+legalize
 puts "Port buffers: $port_buffers ports buffered"
 
 # clock gates
@@ -62,8 +62,7 @@ puts "Port buffers: $port_buffers ports buffered"
 foreach inst [get_cells -filter "ref_name =~ ICGx1_*"] {
   replace_cell [get_full_name $inst] $clock_gate
 }
-detailed_placement
-
+legalize
 # clock tree
 # A gated clock of a few registers may be left without a buffer of its own.
 proc register_sinks {net} {
@@ -76,11 +75,55 @@ proc register_sinks {net} {
   return $count
 }
 
+# The tree builder legalizes its buffers outside the regions of their registers, up to 70 um away. Each buffer whose
+# loads all belong to one region moves to the middle of its loads and joins that region.
+# A buffer that drives such buffers follows them in the next pass.
+proc place_clock_buffers {} {
+  set moved 0
+  while {[set pass [move_clock_buffers]] > 0} {
+    incr moved $pass
+  }
+  puts "Clock buffers: $moved moved to their loads' regions"
+}
+
+proc move_clock_buffers {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set groups {}
+    set x 0
+    set y 0
+    set loads 0
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set load [$term getInst]
+      lappend groups [$load getGroup]
+      lassign [$load getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      incr loads
+    }
+    set groups [lsort -unique $groups]
+    if {$loads == 0 || [llength $groups] != 1 || [lindex $groups 0] eq "NULL"} {
+      continue
+    }
+    $inst setLocation [expr {$x / $loads}] [expr {$y / $loads}]
+    [lindex $groups 0] addInst $inst
+    incr moved
+  }
+  return $moved
+}
+
 # Port budgets follow the tree once the constraints are read again, on estimates of the tree's wires.
 proc build_clock_tree {} {
   set_max_transition -clock_path $::clock_max_transition [all_clocks]
   clock_tree_synthesis -root_buf $::clock_buffer -buf_list $::clock_buffer -sink_clustering_size $::clock_sink_cluster \
     -distance_between_buffers $::clock_buffer_distance {*}$::clock_tree_options
+  place_clock_buffers
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm GCLK] getNet]
@@ -96,7 +139,7 @@ proc build_clock_tree {} {
   read_constraints $::env(ENGINE_SDC)
   set_propagated_clock [all_clocks]
   balance_cfg_clock -placement
-  detailed_placement
+  legalize
 }
 
 build_clock_tree
@@ -109,8 +152,44 @@ repair_engine_setup -placement
 puts "Slow nets: [buffer_slow_nets -placement] buffered"
 build_clock_tree
 report_engine_timing "Rebuilt clock tree"
+source $flow_dir/scan_order.tcl
+# Design repair buffers the new scan hops from weak registers.
+repair_engine_design -placement
+legalize
+# fabric input delays
+# An input whose loads all miss the hold margin gets one delay cell amid its loads, named as hold repair names its
+# buffers. Beside the port's buffer, its weak output drove the wire to the slice at over 200 ps.
+estimate_parasitics -placement
+set delayed 0
+foreach port [get_ports {outer_t* inner_t*} -filter "direction == input"] {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+  if {[llength $buffer] != 1 || ![string match port_buffer* [get_full_name $buffer]]} {
+    fail "[get_full_name $port] has no port buffer of its own"
+  }
+  set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set missed 1
+  set x 0
+  set y 0
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  foreach load $loads {
+    set paths [find_timing_paths -path_delay min -through $load -scenes ff]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $hold_margin} {
+      set missed 0
+    }
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  if {$missed} {
+    set location [list [expr {$x / double([llength $loads]) / $dbu}] [expr {$y / double([llength $loads]) / $dbu}]]
+    insert_buffer -buffer_cell $input_delay_cell -net [get_full_name $net] -location $location -buffer_name hold -net_name hold
+    incr delayed
+  }
+}
+legalize
+puts "Fabric inputs: $delayed delayed"
 set hold_buffers [repair_engine_hold -placement]
-detailed_placement
+legalize
 check_placement -verbose -report_file_name $reports/cts_check_placement.txt
 check_supplies
 

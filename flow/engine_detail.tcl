@@ -11,6 +11,50 @@ proc route_in_detail {} {
   return [lindex $counts end]
 }
 
+# markers of the last route, apart from those between a via on a lane's pin and the obstruction over the lane's pin row
+# The abstract covers each lane's pin row on M5 with one obstruction, and the router reports spacing to it beside the
+# vias that it lands on a few M5 pins. The lane's own layout has no such shape there, and sign-off judges the merged GDS.
+# These markers are counted apart and stay in the report, and every other marker stops the flow.
+proc split_markers {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set rows {}
+  foreach lane $::lane_names {
+    set low {}
+    set high {}
+    foreach term [[$block findInst $lane] getITerms] {
+      if {[$term getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$term getBBox]
+      set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
+      set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
+    }
+    dict set rows $lane [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set pin_row 0
+  set other 0
+  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set lane ""
+    regexp {inst:(u_lane_\d+)} $entry - lane
+    if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $entry - x0 y0 x1 y1 layer]} {
+      fail "unparsed marker in $report: [string range $entry 0 200]"
+    }
+    if {[string match "*Metal Spacing*" [lindex [split $entry \n] 0]] && $layer eq "M5" && $lane ne ""} {
+      lassign [dict get $rows $lane] low high
+      if {$y0 >= $low && $y1 <= $high} {
+        incr pin_row
+        continue
+      }
+    }
+    incr other
+  }
+  return [list $pin_row $other]
+}
+
 # Each corner reads the parasitics on its own, as sign-off does.
 proc time_extracted {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
@@ -55,7 +99,7 @@ if {$missed > 0} {
   unset_dont_use $hold_buffer_cells
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   set_dont_use $hold_buffer_cells
-  detailed_placement
+  legalize
   global_route -end_incremental
   set added [expr {[llength [get_cells *]] - $before}]
   puts "Hold on extracted wires: [route_in_detail] violations"
@@ -66,17 +110,19 @@ if {$missed > 0} {
 
 # transitions after the hold repair
 # A hold buffer placed far from its loads can drive a long wire past the limit, and a clock root can pass the clock
-# limit by a picosecond once the wires are extracted. The driver of each net with a load over the limit takes a
-# stronger cell, a hold buffer a plain buffer and a clock buffer the next size up. Design repair over the whole top
-# at this stage added about 9,700 buffers and broke hold.
+# limit once the wires are extracted. The driver of each net with a load over the limit takes a stronger cell,
+# a hold buffer a plain buffer and a clock buffer the next size up. Clock pins are held here to the tighter limit
+# that sign-off sets at the typical corner. Design repair over the whole top at this stage added about 9,700 buffers
+# and broke hold.
+set_max_transition -clock_path $clock_pin_transition [all_clocks]
 tee -variable limits {report_check_types -max_slew -violators}
 set stronger {}
 foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $limits] {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
-  if {$master eq $clock_buffer} {
-    dict set stronger [get_full_name $cell] $strong_clock_buffer
+  if {$master in [dict keys $clock_buffer_sizes]} {
+    dict set stronger [get_full_name $cell] [dict get $clock_buffer_sizes $master]
   } elseif {[string match HB* $master]} {
     dict set stronger [get_full_name $cell] $slew_hold_buffer
   }
@@ -86,7 +132,7 @@ if {[dict size $stronger] > 0} {
   dict for {name master} $stronger {
     replace_cell [get_cells $name] $master
   }
-  detailed_placement
+  legalize
   global_route -end_incremental
   puts "Transitions: [route_in_detail] violations"
   time_extracted
@@ -107,6 +153,11 @@ if {[llength [get_cells -filter "ref_name == $tap_master"]] != $taps} {
 
 set violations [route_in_detail]
 puts "Filled: $violations violations"
+# A marker left beside the fill gets one more pass.
+if {[lindex [split_markers $reports/detail_drc.rpt] 1] > 0} {
+  set violations [route_in_detail]
+  puts "Filled, second pass: $violations violations"
+}
 # The database and DEF are written before extraction, which drops the router's patches.
 write_db $build_dir/6_route.odb
 write_def $build_dir/6_route.def
@@ -139,6 +190,11 @@ foreach corner {ss ff} {
     [worst_slack $corner max] [worst_slack $corner min]]
 }
 
-if {$violations > 0} {
-  fail "detailed routing leaves $violations violations"
+lassign [split_markers $reports/detail_drc.rpt] pin_row other
+puts "Detailed route: $pin_row markers at the lanes' pin rows, $other others"
+if {$pin_row + $other != $violations} {
+  fail "the router counts $violations violations, its report [expr {$pin_row + $other}]"
+}
+if {$other > 0} {
+  fail "detailed routing leaves $other violations outside the lanes' pin rows"
 }

@@ -186,14 +186,12 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design {*}$repair_design_options -max_wire_length $repair_wire_length
 read_constraints $::env(ENGINE_SDC)
-detailed_placement
-
+legalize
 # setup repair on the long wires between the west end and the far lanes
 estimate_parasitics -placement
 repair_timing -setup
 global_connect
-detailed_placement
-
+legalize
 check_placement -verbose -report_file_name $reports/check_placement.txt
 check_macros
 check_supplies

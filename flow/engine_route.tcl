@@ -41,7 +41,7 @@ if {[worst_slack ss max] < 0} {
 }
 puts "Slow nets: [buffer_slow_nets -global_routing] buffered"
 set hold_buffers [repair_engine_hold -global_routing]
-detailed_placement
+legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
 
@@ -87,7 +87,7 @@ set_mode shift
 read_constraints $::env(ENGINE_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 set shift_hold_buffers [repair_engine_hold -global_routing]
-detailed_placement
+legalize
 global_route -end_incremental
 estimate_parasitics -global_routing
 foreach corner {ss ff} {

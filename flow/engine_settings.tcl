@@ -111,7 +111,8 @@ set scan_chain_limit 1000
 # Clock wires are estimated as M5 (19 ohm/um), since the platform's 51 ohm/um overstates the tree's delay.
 set clock_wire_layer M5
 set clock_buffer BUFx12f_ASAP7_75t_L
-set strong_clock_buffer BUFx16f_ASAP7_75t_L
+# the next size up for a clock buffer over its transition limit
+set clock_buffer_sizes {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set slew_hold_buffer BUFx4_ASAP7_75t_L
 set clock_tree_options [expr {[info exists ::env(ENGINE_CLOCK_TREE_OPTIONS)] ? $::env(ENGINE_CLOCK_TREE_OPTIONS) : ""}]
 # Leaves of 64 registers in the merge regions, which are 60% full, reach 90 ps of clock transition against the SDC's 80.
@@ -141,6 +142,10 @@ set hold_repair_options [expr {[info exists ::env(ENGINE_HOLD_OPTIONS)] ? $::env
 # The kit's hold buffers are barred with the other thin cells, but they give the most delay for their area.
 set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set port_buffer BUFx2_ASAP7_75t_L
+# Every fabric input misses hold at FF at both of its slice registers, by 10 to 40 ps. It counts from the early clock of
+# the register at the mean arrival, and each slice register takes its own late clock, 5% derates on some 300 ps apart.
+# Hold repair gave each register a delay cell of its own. One delay cell after the port's buffer serves both.
+set input_delay_cell HB4xp67_ASAP7_75t_L
 # A fabric output's buffer drives the whole wire over its lane and the port's 10 fF, where a BUFx6f gave 152 ps at SS.
 set fabric_output_buffer BUFx12f_ASAP7_75t_L
 set slew_buffer BUFx12f_ASAP7_75t_L
@@ -149,6 +154,9 @@ set case_ports {scan_en test_mode}
 
 # detailed routing
 set route_seed 1
+# Sign-off holds clock pins to 60 ps at the typical corner, which the routed tree reads about 4% under the slow one.
+# After the last hold repair, the driver of each clock pin over this limit at the slow corner takes the next size up.
+set clock_pin_transition 57
 # The router's own extraction options come from the make include.
 set extract_options [expr {[info exists ::env(ENGINE_EXTRACT_OPTIONS)] ? $::env(ENGINE_EXTRACT_OPTIONS) : ""}]
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -165,6 +173,39 @@ proc hook {name} {
   if {[llength [info commands ::hooks::$name]] > 0} {
     ::hooks::$name
   }
+}
+
+# New cells join the region that they stand in, and are then legalized. The detailed placer keeps every cell outside
+# the groups out of the regions, which moved clock leaves and hold buffers up to 70 um from their loads.
+proc legalize {} {
+  set block [ord::get_db_block]
+  set regions {}
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}
+        || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach region $regions {
+      lassign $region x0 y0 x1 y1 group
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  detailed_placement
+  puts "Legalized: $joined new cells joined their regions"
 }
 
 proc pad_cells {} {
