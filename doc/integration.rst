@@ -187,8 +187,7 @@ is longer than 1,000 flops.
      - 841 to 844, from run lane-route-2
    * - 32 to 43
      - top
-     - about 736, an estimate from the 8,828 scan flops of the RTL until the
-       top's chains are stitched
+     - 732 to 736, run engine-full-4
 
 Chains are stitched by placement, so their order comes with each layout in a
 chain file that lists every flop's position and inversion. Each scan flop has

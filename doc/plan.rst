@@ -712,7 +712,11 @@ each. In the lane each chain takes a vertical strip, west to east, and runs down
 its west half and back up its east half, so that both ends lie near the north
 pins. ``SDFH`` has only ``QN``, so every flop inverts the chain once, and the
 stitching writes each flop's position and inversion from ``scan_in`` to a chain
-file.
+file. At the top, each chain is stitched again once the clock tree is built,
+leaf by leaf of the tree, with the same flops and the same last flop. A hop
+between two leaves is a hold miss in shift mode of about the derated skew
+between them, and the first stitching by place left 5,597 hold buffers on scan
+hops (run engine-full-2), against 602 after (run engine-full-4).
 
 .. list-table::
    :header-rows: 1
@@ -786,8 +790,9 @@ A0 is signed off on its own limits: 5 ps hold uncertainty and 150 ps data
 transition. Its flow is to repair to the B0 transition of 110 ps and keep a
 10 ps hold margin, because whole groups of uniform paths (stream bits into the
 lanes, results into the transit slices, SRAM inputs) would otherwise move
-together past the B0 change limit. The B0 checks are to run on every routed A0
-database.
+together past the B0 change limit. The top keeps a 15 ps hold margin, since the
+sign-off read its fabric inputs about 12 ps worse than the flow did. The B0
+readiness check runs on every routed A0 database.
 
 The B0 revision is an ECO on the routed A0 database of each level. The clock
 tree, SRAMs, pins, power grid, outline and RTL are frozen. At most 4% of each
@@ -797,9 +802,8 @@ level makes the change, its netlist is proved equivalent to the A0 netlist, and
 it is signed off again on the B0 limits (10 ps hold uncertainty, 110 ps data
 transition) through a variant of each configuration with a ``[frozen]`` table.
 
-The lane flow of this revision runs to placement and a trial global route. The
-clock tree, detailed routing, the 110 ps and 10 ps repair targets and the B0
-scripts are not written yet.
+Both levels' flows repair to the 110 ps transition target and the hold
+margins above. The B0 scripts are not written yet.
 
 Differences from the first plan
 -------------------------------

@@ -5,19 +5,19 @@ smj_engine,bench_lane_records_per_kcycle,1000
 smj_engine,bench_lane_tuples_per_kcycle,996
 smj_engine,bench_workload_begin_ns,627
 smj_engine,bench_workload_end_ns,2849
-smj_engine,cell_area_um2,8608.02
+smj_engine,cell_area_um2,7941.33
 smj_engine,core_area_um2,133338
 smj_engine,die_area_um2,135150
 smj_engine,excepted_endpoints,10
 smj_engine,exceptions,9
-smj_engine,hold_slack_ns,0.005576
+smj_engine,hold_slack_ns,0.007441
 smj_engine,max_delays_ns,3.333
 smj_engine,period_ns,1.111
-smj_engine,power_mw,201.957
-smj_engine,setup_slack_ns,0.070998
+smj_engine,power_mw,201.261
+smj_engine,setup_slack_ns,0.029848
 smj_engine,synth_cells,21991
 smj_engine,timed_endpoints,41377
-smj_engine,wire_length_um,1.3791e+06
+smj_engine,wire_length_um,1.20039e+06
 smj_lane,bench_engine_tuples_per_kcycle,2000
 smj_lane,bench_lane_latency_cycles,10
 smj_lane,bench_lane_records_per_kcycle,1000
