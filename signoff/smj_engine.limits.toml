@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 28000
 
 [limits]
-# the lane takes 1% of the 3% drop budget
+# the top's share of the 3% static drop budget
 ir_drop_pct = 2.0
 
 [timing]
@@ -89,3 +89,8 @@ min = 995
 [[goal]]
 figure = "bench_lane_latency_cycles"
 max = 10
+
+# frozen outline of 624.132 by 216.540 um
+[[goal]]
+figure = "die_area_um2"
+max = 135150

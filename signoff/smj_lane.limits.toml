@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 26000
 
 [limits]
-# the top takes 2% of the 3% drop budget
+# the lane's share of the 3% static drop budget
 ir_drop_pct = 1.0
 
 [timing]
@@ -28,3 +28,8 @@ macro_mw.fakeram_256x64 = 3.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# frozen outline of 139.32 by 69.66 um
+[[goal]]
+figure = "die_area_um2"
+max = 9706
