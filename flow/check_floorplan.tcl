@@ -24,9 +24,9 @@ proc microns {value} {
 
 # settings against the plan
 judge settings [expr {$start_utilization == 0.52 && $die_aspect == 2.0 && $scan_chains == 4
-  && $scan_chain_limit == 1000 && $pin_layers eq {M3 M5} && $reserved_layer eq "M6" && $reserved_every == 3
+  && $scan_chain_limit == 1000 && $pin_layers eq {M3 M5} && $reserved_layer eq "M6"
   && $min_routing_layer eq "M2" && $max_routing_layer eq "M6"}] \
-  "utilization $start_utilization, aspect $die_aspect, $scan_chains chains of $scan_chain_limit, pins on $pin_layers, every $reserved_every $reserved_layer track, $min_routing_layer-$max_routing_layer"
+  "utilization $start_utilization, aspect $die_aspect, $scan_chains chains of $scan_chain_limit, pins on $pin_layers, $reserved_layer reserved, $min_routing_layer-$max_routing_layer"
 
 # outline and start utilization
 set aspect [expr {[$die dx] / double([$die dy])}]
@@ -183,7 +183,7 @@ foreach obstruction [$block getObstructions] {
 }
 set off_pattern 0
 foreach y $reserved {
-  if {[lsearch -exact -integer $track_ys $y] % $reserved_every != 0} {
+  if {[lsearch -exact -integer $track_ys $y] % $reserved_period ni $reserved_phases} {
     incr off_pattern
   }
 }
@@ -207,7 +207,8 @@ foreach y $reserved {
   }
 }
 set share [expr {[llength $reserved] / double([llength $track_ys])}]
-judge reserved_tracks [expr {$off_pattern == 0 && $crossed == 0 && $share >= 0.25}] \
+# The specification keeps a third of all the lane's M6 tracks for the top, counted over the whole height.
+judge reserved_tracks [expr {$off_pattern == 0 && $crossed == 0 && 3 * [llength $reserved] >= [llength $track_ys]}] \
   [format "%d of %d %s tracks reserved (%.0f%%), %d off the pattern, %d under supply straps" \
     [llength $reserved] [llength $track_ys] $reserved_layer [expr {100.0 * $share}] $off_pattern $crossed]
 

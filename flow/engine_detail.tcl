@@ -11,50 +11,6 @@ proc route_in_detail {} {
   return [lindex $counts end]
 }
 
-# markers of the last route, apart from those between a via on a lane's pin and the obstruction over the lane's pin row
-# The abstract covers each lane's pin row on M5 with one obstruction, and the router reports spacing to it beside the
-# vias that it lands on a few M5 pins. The lane's own layout has no such shape there, and sign-off judges the merged GDS.
-# These markers are counted apart and stay in the report, and every other marker stops the flow.
-proc split_markers {report} {
-  set block [ord::get_db_block]
-  set dbu [$block getDefUnits]
-  set rows {}
-  foreach lane $::lane_names {
-    set low {}
-    set high {}
-    foreach term [[$block findInst $lane] getITerms] {
-      if {[$term getSigType] ne "SIGNAL"} {
-        continue
-      }
-      set box [$term getBBox]
-      set low [expr {$low eq "" ? [$box yMin] : min($low, [$box yMin])}]
-      set high [expr {$high eq "" ? [$box yMax] : max($high, [$box yMax])}]
-    }
-    dict set rows $lane [list [expr {$low / double($dbu)}] [expr {$high / double($dbu)}]]
-  }
-  set file [open $report]
-  set text [read $file]
-  close $file
-  set pin_row 0
-  set other 0
-  foreach entry [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
-    set lane ""
-    regexp {inst:(u_lane_\d+)} $entry - lane
-    if {![regexp {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\) on Layer (\S+)} $entry - x0 y0 x1 y1 layer]} {
-      fail "unparsed marker in $report: [string range $entry 0 200]"
-    }
-    if {[string match "*Metal Spacing*" [lindex [split $entry \n] 0]] && $layer eq "M5" && $lane ne ""} {
-      lassign [dict get $rows $lane] low high
-      if {$y0 >= $low && $y1 <= $high} {
-        incr pin_row
-        continue
-      }
-    }
-    incr other
-  }
-  return [list $pin_row $other]
-}
-
 # Each corner reads the parasitics on its own, as sign-off does.
 proc time_extracted {} {
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
@@ -77,7 +33,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 
 # detailed route
-# The lanes keep every third M6 track free in bands, and their abstract leaves those tracks open, so the top's
+# The lanes keep two M6 tracks in every five free in bands, and their abstract leaves those tracks open, so the top's
 # wires cross the lanes there and on M7.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set violations [route_in_detail]
@@ -154,7 +110,7 @@ if {[llength [get_cells -filter "ref_name == $tap_master"]] != $taps} {
 set violations [route_in_detail]
 puts "Filled: $violations violations"
 # A marker left beside the fill gets one more pass.
-if {[lindex [split_markers $reports/detail_drc.rpt] 1] > 0} {
+if {$violations > 0} {
   set violations [route_in_detail]
   puts "Filled, second pass: $violations violations"
 }
@@ -190,11 +146,7 @@ foreach corner {ss ff} {
     [worst_slack $corner max] [worst_slack $corner min]]
 }
 
-lassign [split_markers $reports/detail_drc.rpt] pin_row other
-puts "Detailed route: $pin_row markers at the lanes' pin rows, $other others"
-if {$pin_row + $other != $violations} {
-  fail "the router counts $violations violations, its report [expr {$pin_row + $other}]"
-}
-if {$other > 0} {
-  fail "detailed routing leaves $other violations outside the lanes' pin rows"
+puts "Detailed route: $violations violations"
+if {$violations > 0} {
+  fail "detailed routing leaves $violations violations"
 }

@@ -190,29 +190,37 @@ foreach name $pin_names {
 }
 puts [format "Pins: %d signal pins and the clock, %.3f um apart" [llength $pin_names] $step]
 
-# pin keep-outs
-# The tracks on either side of each pin are blocked for the lane's own wires along the pin. With lane metal on such a
-# track, the top's router could reach the pin only by a via on it, whose landing broke the M5 spacing in every lane
-# copy. The abstract leaves these blockages out.
-foreach bterm [$block getBTerms] {
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set layer [$box getTechLayer]
-      if {[$layer getName] ni $pin_layers} {
-        continue
+# pin row
+# On each pin layer the lane's own wires keep to the pins' tracks over the pin row, and every other track there is
+# blocked for them by a shape of one wire's width, which needs only the narrow spacing from the pin beside it. The
+# abstract then leaves the whole pin row open to the top beside each pin.
+set die_top [expr {round($die_height * $dbu)}]
+foreach layer_name $pin_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set half_width [expr {[$layer getWidth] / 2}]
+  set pin_tracks {}
+  set row_bottom $die_top
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] eq $layer} {
+          lappend pin_tracks [expr {([$box xMin] + [$box xMax]) / 2}]
+          set row_bottom [expr {min($row_bottom, [$box yMin])}]
+        }
       }
-      set pitch [$layer getPitch]
-      foreach side {-1 1} {
-        set x_min [expr {[$box xMin] + $side * $pitch}]
-        odb::dbObstruction_create $block $layer $x_min [$box yMin] [expr {$x_min + [$box dx]}] [$box yMax]
-      }
+    }
+  }
+  foreach x [[$block findTrackGrid $layer] getGridX] {
+    if {$x ni $pin_tracks} {
+      odb::dbObstruction_create $block $layer [expr {$x - $half_width}] $row_bottom [expr {$x + $half_width}] $die_top
     }
   }
 }
 
 # routing layers and M6 reservation
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-# Every third M6 track is blocked for the lane in the bands between the M6 supply straps, for the top's buses across the lane.
+# Two M6 tracks in every five are blocked for the lane in the bands between the M6 supply straps, for the top's buses
+# across the lane.
 # The router and the global router both honour these blockages, and the same track index repeats over the whole die.
 set m6 [[ord::get_db_tech] findLayer $reserved_layer]
 set track_half_width [expr {[$m6 getWidth] / 2}]
@@ -227,7 +235,10 @@ for {set pair_y $first_pair} {$pair_y < $die_height} {set pair_y [expr {$pair_y 
 lappend bands [list $band_bottom $die_height]
 set track_ys [[$block findTrackGrid $m6] getGridY]
 set reserved_tracks 0
-for {set k 0} {$k < [llength $track_ys]} {incr k $reserved_every} {
+for {set k 0} {$k < [llength $track_ys]} {incr k} {
+  if {[expr {$k % $reserved_period}] ni $reserved_phases} {
+    continue
+  }
   set y [lindex $track_ys $k]
   foreach band $bands {
     lassign $band low high

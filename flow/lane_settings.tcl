@@ -69,7 +69,10 @@ set clock_port clk
 set min_routing_layer M2
 set max_routing_layer M6
 set reserved_layer M6
-set reserved_every 3
+# Two tracks in every five are kept for the top's buses, which gives a third of all the lane's M6 tracks once the
+# straps have taken theirs. The same indices repeat over the whole lane width.
+set reserved_period 5
+set reserved_phases {0 2}
 # The reserved bands stop this far short of the M6 supply straps on either side.
 set reserved_strap_clearance 0.192
 

@@ -52,7 +52,7 @@ if {[llength $kept] == 0} {
   fail "the lane has no $reserved_layer tracks kept for the top"
 }
 
-# The keep-outs beside the pins are the lane's own, and are not shown to the top.
+# The pin row blocks are the lane's own, and are not shown to the top.
 foreach obstruction [$block getObstructions] {
   if {[[[$obstruction getBBox] getTechLayer] getName] in $pin_layers} {
     odb::dbObstruction_destroy $obstruction
@@ -89,6 +89,20 @@ foreach y [[$block findTrackGrid $m6] getGridY] {
   }
 }
 
+# The pin row holds no lane metal on the pin layers but the pins' own wires on their tracks, so the obstructions that
+# the bloated shapes spread over it are cut back to its lower edge.
+set pin_row_bottom [expr {[$block getDieArea] yMax}]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getName] in $pin_layers} {
+        set pin_row_bottom [expr {min($pin_row_bottom, [$box yMin])}]
+      }
+    }
+  }
+}
+set pin_row_bottom [expr {$pin_row_bottom / double($dbu)}]
+
 set abstract $view_dir/smj_lane.lef
 write_abstract_lef $abstract
 set file [open $abstract]
@@ -97,7 +111,9 @@ close $file
 set output {}
 set in_obstruction 0
 set on_layer 0
+set on_pin_layer 0
 set written 0
+set clipped 0
 foreach line $lines {
   if {[regexp {^\s*OBS\s*$} $line]} {
     set in_obstruction 1
@@ -107,8 +123,10 @@ foreach line $lines {
     }
     set in_obstruction 0
     set on_layer 0
+    set on_pin_layer 0
   } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line - layer]} {
     set on_layer [expr {$layer eq $reserved_layer}]
+    set on_pin_layer [expr {$layer in $pin_layers}]
     if {$on_layer} {
       lappend output $line {*}$shapes
       set written 1
@@ -116,6 +134,14 @@ foreach line $lines {
     }
   } elseif {$on_layer} {
     continue
+  } elseif {$on_pin_layer && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line - lead x0 y0 x1 y1 tail]} {
+    if {$y1 > $pin_row_bottom} {
+      incr clipped
+      if {$y0 >= $pin_row_bottom} {
+        continue
+      }
+      set line [format "%s%s %s %s %.3f%s" $lead $x0 $y0 $x1 $pin_row_bottom $tail]
+    }
   }
   lappend output $line
 }
@@ -123,3 +149,4 @@ set file [open $abstract w]
 puts -nonewline $file [join $output "\n"]
 close $file
 puts [format "Abstract: %d %s tracks kept open for the top, %d obstructed" [llength $kept] $reserved_layer [llength $shapes]]
+puts [format "Abstract: %d obstructions on %s cut back to the pin row at %.3f um" $clipped $pin_layers $pin_row_bottom]
