@@ -3,7 +3,7 @@ ENGINE_RTL = $(shell sed -e 's/[#].*//' rtl/rtl.f)
 ENGINE_SDC = constraints/smj_engine.sdc
 ENGINE_SHIFT_SDC = constraints/smj_engine_shift.sdc
 ENGINE_COMMON = flow/engine_settings.tcl
-ENGINE_TIMING = flow/engine_timing.tcl flow/lane_checks.tcl tools/engine_hooks.tcl $(LANE_VIEW_DIR)/smj_lane_FF.lib
+ENGINE_TIMING = flow/engine_timing.tcl flow/common.tcl flow/lane_checks.tcl tools/engine_hooks.tcl $(LANE_VIEW_DIR)/smj_lane_FF.lib
 ENGINE_THREADS ?= 6
 
 LANE_VIEW_SOURCE ?= $(LANE_DIR)/7_final.odb

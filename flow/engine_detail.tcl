@@ -2,15 +2,6 @@ source [file dirname [info script]]/engine_settings.tcl
 source $flow_dir/lane_checks.tcl
 source $flow_dir/engine_timing.tcl
 
-proc route_in_detail {} {
-  tee -variable route_log [list detailed_route -output_drc $::reports/detail_drc.rpt -or_seed $::route_seed -verbose 1]
-  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-  if {[llength $counts] == 0} {
-    fail "no violation count in the detailed route's report"
-  }
-  return [lindex $counts end]
-}
-
 # markers of the last route, apart from those between a via on a lane's pin and the obstruction over the lane's pin row
 # The abstract covers each lane's pin row on M5 with one obstruction, and the router reports spacing to it beside the
 # vias that it lands on a few M5 pins. The lane's own layout has no such shape there, and sign-off judges the merged GDS.
@@ -55,18 +46,6 @@ proc split_markers {report} {
   return [list $pin_row $other]
 }
 
-# Each corner reads the parasitics on its own, as sign-off does.
-proc time_extracted {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules {*}$::extract_options
-  set spef $::build_dir/6_route.spef
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-  read_constraints $::env(ENGINE_SDC)
-  set_propagated_clock [all_clocks]
-}
-
 read_engine_corners
 read_db $build_dir/6_global.odb
 pad_cells
@@ -80,13 +59,14 @@ set_dont_use $dont_use_cells
 # The lanes keep every third M6 track free in bands, and their abstract leaves those tracks open, so the top's
 # wires cross the lanes there and on M7.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set drc_report $reports/detail_drc.rpt
 set violations [route_in_detail]
 # A second call goes on from the first where the router stopped short of a clean route.
 if {$violations > 0} {
   set violations [route_in_detail]
 }
 puts "Detailed route: $violations violations"
-time_extracted
+time_extracted {*}$extract_options
 report_engine_timing "Detailed route"
 
 # hold on extracted wires
@@ -103,7 +83,7 @@ if {$missed > 0} {
   global_route -end_incremental
   set added [expr {[llength [get_cells *]] - $before}]
   puts "Hold on extracted wires: [route_in_detail] violations"
-  time_extracted
+  time_extracted {*}$extract_options
   report_engine_timing "Hold on extracted wires"
   puts "Hold on extracted wires: $added hold buffers for $missed ends"
 }
@@ -135,7 +115,7 @@ if {[dict size $stronger] > 0} {
   legalize
   global_route -end_incremental
   puts "Transitions: [route_in_detail] violations"
-  time_extracted
+  time_extracted {*}$extract_options
   report_engine_timing "Transitions"
   puts "Transitions: [dict size $stronger] drivers made stronger"
 }
@@ -163,7 +143,7 @@ write_db $build_dir/6_route.odb
 write_def $build_dir/6_route.def
 
 # timing on extracted wires
-time_extracted
+time_extracted {*}$extract_options
 tee -file $reports/detail_unconstrained.txt {check_setup -unconstrained_endpoints -verbose}
 foreach corner {ss ff} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/detail_setup_$corner.txt

@@ -1,3 +1,11 @@
+source $flow_dir/common.tcl
+
+# The shared procedures read the level's constraints again through this one.
+proc read_level_constraints {} {
+  read_constraints $::env(ENGINE_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 proc logic_cells {} {
   return [get_cells -filter "ref_name !~ $::tap_master && ref_name != $::lane_master && ref_name !~ FILLER*"]
 }
@@ -9,8 +17,7 @@ proc repair_engine_design {parasitics} {
   set_max_transition $::repair_max_transition [current_design]
   estimate_parasitics $parasitics
   repair_design {*}$::repair_design_options -slew_margin $::repair_slew_margin -max_wire_length $::repair_wire_length
-  read_constraints $::env(ENGINE_SDC)
-  set_propagated_clock [all_clocks]
+  read_level_constraints
   set_max_transition $::repair_max_transition [current_design]
   estimate_parasitics $parasitics
 }
@@ -95,8 +102,7 @@ proc buffer_slow_nets {parasitics} {
       lappend nets [$net getName]
     }
   }
-  read_constraints $::env(ENGINE_SDC)
-  set_propagated_clock [all_clocks]
+  read_level_constraints
   set nets [lsort -unique $nets]
   set dbu [$block getDefUnits]
   foreach net $nets {
@@ -150,40 +156,11 @@ proc halfway {net length} {
 
 proc repair_engine_hold {parasitics} {
   estimate_parasitics $parasitics
-  set before [llength [get_cells *]]
-  unset_dont_use $::hold_buffer_cells
-  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
-  set_dont_use $::hold_buffer_cells
-  return [expr {[llength [get_cells *]] - $before}]
-}
-
-proc register_clock_pins {clock} {
-  set pins {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
+  return [repair_hold]
 }
 
 proc lane_clock_pins {} {
   return [get_pins -of_objects [get_cells -filter "ref_name == $::lane_master"] -filter "name == clk"]
-}
-
-# arrival of the clock's rising edge at each pin, midway between its early and late arrival
-proc clock_arrivals {corner clock pins} {
-  set arrivals {}
-  foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text - early late]} {
-      lappend arrivals [expr {($early + $late) / 2.0}]
-    }
-  }
-  if {[llength $arrivals] != [llength $pins]} {
-    fail "[expr {[llength $pins] - [llength $arrivals]}] pins have no arrival of $clock at $corner"
-  }
-  return $arrivals
 }
 
 # The lane's view gives the delay from its clock pin to its registers as min and max clock tree paths,
@@ -241,53 +218,6 @@ proc worst_slack {corner delay} {
     fail "no $delay path at $corner"
   }
   return [get_property [lindex $paths 0] slack]
-}
-
-proc total_negative_slack {corner} {
-  set total 0.0
-  foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  return $total
-}
-
-proc spread {values} {
-  set values [lsort -real $values]
-  return [list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
-}
-
-# worst transition over both corners, on data pins and on clock pins apart, and the data pins over the B0 limit
-# The test inputs are freed while slews are read, as sign-off reads them, and the constraints are then read again.
-proc worst_transitions {} {
-  unset_case_analysis [get_ports $::case_ports]
-  set data 0.0
-  set clock 0.0
-  set over 0
-  foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
-      continue
-    }
-    if {[get_property $pin is_clock]} {
-      set clock [expr {max($clock, $slew)}]
-    } else {
-      set data [expr {max($data, $slew)}]
-      if {$slew > $::repair_max_transition} {
-        incr over
-      }
-    }
-  }
-  read_constraints $::env(ENGINE_SDC)
-  set_propagated_clock [all_clocks]
-  return [list $data $clock $over]
-}
-
-proc hold_ends_within {margin} {
-  set ends 0
-  foreach corner {ss ff} {
-    incr ends [llength [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
-  }
-  return $ends
 }
 
 # Insertion delays count from the clock ports. Skew is taken across the hierarchy, over the top's registers of both clocks

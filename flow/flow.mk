@@ -6,6 +6,7 @@ LANE_RTL = $(filter %.sv %.v,$(shell cat rtl/lane.f))
 LANE_SDC = constraints/smj_lane.sdc
 LANE_SHIFT_SDC = constraints/smj_lane_shift.sdc
 LANE_COMMON = flow/lane_settings.tcl flow/lane_checks.tcl
+LANE_TIMING = flow/lane_timing.tcl flow/common.tcl
 
 # Each stage restarts when the content of its inputs changes, not their dates: a stamp holds their sums and is rewritten only when these differ.
 lane_inputs_synth = rtl/lane.f $(LANE_RTL) $(LANE_SDC) tools/synth.tcl
@@ -14,10 +15,10 @@ lane_inputs_floorplan = $(LANE_DIR)/1_synth.odb flow/lane_floorplan.tcl flow/sca
 lane_inputs_pdn = $(LANE_DIR)/2_floorplan.odb flow/lane_pdn.tcl $(LANE_COMMON)
 lane_inputs_place = $(LANE_DIR)/3_pdn.odb $(LANE_SDC) flow/lane_place.tcl flow/scan_stitch.tcl flow/lane_picture.py \
   tools/tools.mk $(LANE_COMMON)
-lane_inputs_cts = $(LANE_DIR)/4_place.odb $(LANE_SDC) flow/lane_cts.tcl flow/lane_timing.tcl tools/tools.mk $(LANE_COMMON)
-lane_inputs_route = $(LANE_DIR)/5_cts.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane_route.tcl flow/lane_timing.tcl tools/tools.mk \
+lane_inputs_cts = $(LANE_DIR)/4_place.odb $(LANE_SDC) flow/lane_cts.tcl $(LANE_TIMING) tools/tools.mk $(LANE_COMMON)
+lane_inputs_route = $(LANE_DIR)/5_cts.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane_route.tcl $(LANE_TIMING) tools/tools.mk \
   $(LANE_COMMON)
-lane_inputs_final = $(LANE_DIR)/6_route.odb $(LANE_SDC) flow/lane_final.tcl flow/lane_timing.tcl $(LANE_COMMON)
+lane_inputs_final = $(LANE_DIR)/6_route.odb $(LANE_SDC) flow/lane_final.tcl $(LANE_TIMING) $(LANE_COMMON)
 lane_inputs_gds = $(LANE_DIR)/7_final.def flow/lane_gds.py flow/lane_picture.py
 lane_inputs_equivalence = $(LANE_DIR)/4_place_equivalence.v $(LANE_RTL) $(LANE_EQUIVALENCE_JOB)
 

@@ -4,26 +4,6 @@ source [file dirname [info script]]/lane_timing.tcl
 set build_dir $::env(LANE_BUILD_DIR)
 set reports $build_dir/reports
 
-proc route_in_detail {} {
-  tee -variable route_log [list detailed_route -output_drc $::reports/route_drc.rpt -or_seed $::route_seed -verbose 1]
-  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-  if {[llength $counts] == 0} {
-    fail "no violation count in the detailed route's report"
-  }
-  return [lindex $counts end]
-}
-
-# Each corner reads the parasitics on its own, as sign-off does.
-proc time_extracted {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  set spef $::build_dir/6_route.spef
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-  read_constraints $::env(LANE_SDC)
-}
-
 read_lane_corners
 read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
@@ -55,6 +35,7 @@ report_lane_timing "Repaired global route"
 puts "Repaired global route: $hold_buffers hold buffers"
 
 # detailed route
+set drc_report $reports/route_drc.rpt
 puts "Detailed route: [route_in_detail] violations"
 time_extracted
 report_lane_timing "Detailed route"

@@ -1,3 +1,10 @@
+source [file dirname [info script]]/common.tcl
+
+# The shared procedures read the level's constraints again through this one.
+proc read_level_constraints {} {
+  read_constraints $::env(LANE_SDC)
+}
+
 proc logic_cells {} {
   return [get_cells -filter "ref_name !~ $::tap_master && ref_name !~ $::sram_master && ref_name !~ FILLER*"]
 }
@@ -33,7 +40,7 @@ proc repair_lane_timing {parasitics} {
   set_max_transition $::repair_max_transition [current_design]
   estimate_parasitics $parasitics
   repair_design {*}$::repair_design_options
-  read_constraints $::env(LANE_SDC)
+  read_level_constraints
   set_max_transition $::repair_max_transition [current_design]
   estimate_parasitics $parasitics
   if {[sta::worst_slack_cmd max] < 0} {
@@ -45,42 +52,11 @@ proc repair_lane_timing {parasitics} {
     estimate_parasitics $parasitics
     repair_timing -setup -skip_vt_swap
   }
-  # The hold buffers of the kit are barred with the other thin cells, but they give the most delay for their area.
-  set before [llength [get_cells *]]
-  unset_dont_use $::hold_buffer_cells
-  repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
-  set_dont_use $::hold_buffer_cells
-  return [expr {[llength [get_cells *]] - $before}]
-}
-
-proc register_clock_pins {} {
-  set pins {}
-  foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-    if {![get_property [get_cells -of_objects $pin] is_macro]} {
-      lappend pins $pin
-    }
-  }
-  return $pins
+  return [repair_hold]
 }
 
 proc sram_clock_pins {} {
   return [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "name == $::sram_clock_pin"]
-}
-
-# earliest, mean and latest arrival of the clock at these pins and corner, each midway between its early and late arrival
-proc clock_arrivals {corner pins} {
-  set arrivals {}
-  foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {[regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text - early late]} {
-      lappend arrivals [expr {($early + $late) / 2.0}]
-    }
-  }
-  if {[llength $arrivals] != [llength $pins]} {
-    fail "[expr {[llength $pins] - [llength $arrivals]}] clock pins have no arrival at $corner"
-  }
-  set arrivals [lsort -real $arrivals]
-  return [list [lindex $arrivals 0] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [lindex $arrivals end]]
 }
 
 proc worst_slack {corner delay} {
@@ -91,53 +67,12 @@ proc worst_slack {corner delay} {
   return [get_property $path slack]
 }
 
-proc total_negative_slack {corner} {
-  set total 0.0
-  foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    set total [expr {$total + [get_property $path slack]}]
-  }
-  return $total
-}
-
-# worst transition over both corners, on data pins and on clock pins apart, and the data pins over the B0 limit
-# The test inputs are freed while slews are read, as sign-off reads them, and the constraints are then read again.
-proc worst_transitions {} {
-  unset_case_analysis [get_ports $::case_ports]
-  set data 0.0
-  set clock 0.0
-  set over 0
-  foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq ""} {
-      continue
-    }
-    if {[get_property $pin is_clock]} {
-      set clock [expr {max($clock, $slew)}]
-    } else {
-      set data [expr {max($data, $slew)}]
-      if {$slew > $::repair_max_transition} {
-        incr over
-      }
-    }
-  }
-  read_constraints $::env(LANE_SDC)
-  return [list $data $clock $over]
-}
-
-proc hold_ends_within {margin} {
-  set ends 0
-  foreach corner {ss ff} {
-    incr ends [llength [find_timing_paths -path_delay min -scenes $corner -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]]
-  }
-  return $ends
-}
-
 proc report_lane_timing {title} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   foreach corner {ss ff} {
-    lassign [clock_arrivals $corner [register_clock_pins]] first mean last
-    lassign [clock_arrivals $corner [sram_clock_pins]] sram_first - sram_last
+    lassign [spread [clock_arrivals $corner core_clk [register_clock_pins core_clk]]] first mean last
+    lassign [spread [clock_arrivals $corner core_clk [sram_clock_pins]]] sram_first - sram_last
     puts [format "%s, %s: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps, clock insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps, SRAMs %.1f to %.1f ps" \
       $title [string toupper $corner] [worst_slack $corner max] [total_negative_slack $corner] [worst_slack $corner min] \
       $first $last $mean [expr {$last - $first}] $sram_first $sram_last]
