@@ -210,6 +210,8 @@ foreach layer_name $pin_layers {
       }
     }
   }
+  # The blocks reach one pitch below the pins, the end-of-line keep-out that the top's wire ending on a pin needs.
+  set row_bottom [expr {$row_bottom - [$layer getPitch]}]
   foreach x [[$block findTrackGrid $layer] getGridX] {
     if {$x ni $pin_tracks} {
       odb::dbObstruction_create $block $layer [expr {$x - $half_width}] $row_bottom [expr {$x + $half_width}] $die_top

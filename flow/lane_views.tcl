@@ -89,9 +89,9 @@ foreach y [[$block findTrackGrid $m6] getGridY] {
   }
 }
 
-# The pin row holds no lane metal on the pin layers but the pins' own wires on their tracks, so the obstructions that
-# the bloated shapes spread over it are cut back to its lower edge.
-set pin_row_bottom [expr {[$block getDieArea] yMax}]
+# The pin row, and one pitch below it, hold no lane metal on the pin layers but the pins' own wires on their tracks, so
+# the obstructions that the bloated shapes spread over it are cut back to that edge.
+set pin_row_bottom [[$block getDieArea] yMax]
 foreach bterm [$block getBTerms] {
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
@@ -101,7 +101,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-set pin_row_bottom [expr {$pin_row_bottom / double($dbu)}]
+set clip {}
+foreach layer_name $pin_layers {
+  set pitch [[[ord::get_db_tech] findLayer $layer_name] getPitch]
+  dict set clip $layer_name [expr {($pin_row_bottom - $pitch) / double($dbu)}]
+}
 
 set abstract $view_dir/smj_lane.lef
 write_abstract_lef $abstract
@@ -127,6 +131,9 @@ foreach line $lines {
   } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line - layer]} {
     set on_layer [expr {$layer eq $reserved_layer}]
     set on_pin_layer [expr {$layer in $pin_layers}]
+    if {$on_pin_layer} {
+      set clip_y [dict get $clip $layer]
+    }
     if {$on_layer} {
       lappend output $line {*}$shapes
       set written 1
@@ -135,12 +142,12 @@ foreach line $lines {
   } elseif {$on_layer} {
     continue
   } elseif {$on_pin_layer && [regexp {^(\s*RECT\s+)(\S+) (\S+) (\S+) (\S+)(\s*;.*)$} $line - lead x0 y0 x1 y1 tail]} {
-    if {$y1 > $pin_row_bottom} {
+    if {$y1 > $clip_y} {
       incr clipped
-      if {$y0 >= $pin_row_bottom} {
+      if {$y0 >= $clip_y} {
         continue
       }
-      set line [format "%s%s %s %s %.3f%s" $lead $x0 $y0 $x1 $pin_row_bottom $tail]
+      set line [format "%s%s %s %s %.3f%s" $lead $x0 $y0 $x1 $clip_y $tail]
     }
   }
   lappend output $line
@@ -149,4 +156,4 @@ set file [open $abstract w]
 puts -nonewline $file [join $output "\n"]
 close $file
 puts [format "Abstract: %d %s tracks kept open for the top, %d obstructed" [llength $kept] $reserved_layer [llength $shapes]]
-puts [format "Abstract: %d obstructions on %s cut back to the pin row at %.3f um" $clipped $pin_layers $pin_row_bottom]
+puts "Abstract: $clipped obstructions cut back below the pin row, to the edges $clip"
