@@ -14,3 +14,5 @@ engine-full-3,d18d98c,smj_engine,sign-off,71.0,0,5.6,0,0,8608,65912,engine_full_
 engine-full-4,4dd8bb1,smj_engine,sign-off,29.8,0,7.4,0,0,7941,59299,engine_full_4.rst
 flow-cleanup-1,6bc2c8f,smj_lane,"final, unchanged",92.3,0,10.1,0,,,12708,flow_cleanup.rst
 flow-cleanup-1,6bc2c8f,smj_engine,"final, unchanged",36.4,0,15.0,0,,,59299,flow_cleanup.rst
+lane-route-3,3e3afc3,smj_lane,final,93.9,0,10.1,0,,,13019,a0_closure_1.rst
+engine-route-1,3e3afc3,smj_engine,final,39.9,0,15.0,0,,7723,55745,a0_closure_1.rst
