@@ -152,6 +152,13 @@ repair_engine_setup -placement
 puts "Slow nets: [buffer_slow_nets -placement] buffered"
 build_clock_tree
 report_engine_timing "Rebuilt clock tree"
+
+# early hold buffers
+# Setup repair pads hold on the first tree with plain buffers. The tree is built again and the scan hops are stitched
+# again below, so those buffers left their ends some 14 ps over the margin in the median, and some drove nothing once
+# the hops moved. They are taken out once the tree stands, and hold is repaired on the final tree alone.
+puts "Early hold buffers: [remove_hold_buffers [hold_buffer_names]] removed"
+
 source $flow_dir/scan_order.tcl
 # Design repair buffers the new scan hops from weak registers.
 repair_engine_design -placement

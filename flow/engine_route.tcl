@@ -36,8 +36,19 @@ report_engine_timing "Global route"
 global_route -start_incremental
 balance_cfg_clock -global_routing $cfg_clock_route_lead
 # Setup repair keeps to normal effort here, which moves no cells away from the leaves of the tree.
+# The plain buffers with which it pads hold are taken out again, and hold repair just after takes the delay cells.
 if {[worst_slack ss max] < 0} {
+  foreach name [hold_buffer_names] {
+    set earlier($name) 1
+  }
   repair_timing -setup -skip_last_gasp
+  set setup_hold {}
+  foreach name [hold_buffer_names] {
+    if {![info exists earlier($name)]} {
+      lappend setup_hold $name
+    }
+  }
+  puts "Setup repair: [remove_hold_buffers $setup_hold] hold buffers taken out"
 }
 puts "Slow nets: [buffer_slow_nets -global_routing] buffered"
 set hold_buffers [repair_engine_hold -global_routing]

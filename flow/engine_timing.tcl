@@ -148,6 +148,26 @@ proc halfway {net length} {
   return [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
 }
 
+# Setup repair also pads hold at the ends that it finds under zero slack, with plain buffers, since the delay cells are
+# barred then. Its buffers are named as hold repair names its own.
+proc hold_buffer_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# An empty list would take out every buffer, the clock tree's too.
+proc remove_hold_buffers {names} {
+  if {[llength $names] > 0} {
+    remove_buffers [get_cells $names]
+  }
+  return [llength $names]
+}
+
 proc repair_engine_hold {parasitics} {
   estimate_parasitics $parasitics
   set before [llength [get_cells *]]

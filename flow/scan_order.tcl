@@ -171,3 +171,43 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 close $chain_file
 puts "Scan chains: $reordered leaf groups"
+
+# buffers of the old hops
+# A scan input taken off its old hop leaves the buffers and inverters that drove it alone without a load.
+# They are taken out, and then those that drove only them.
+proc unloaded_buffers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![passes_through $inst]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      lappend found $inst
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+set unloaded 0
+while {[llength [set dead [unloaded_buffers]]] > 0} {
+  foreach inst $dead {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr unloaded [llength $dead]
+}
+puts "Scan chains: $unloaded buffers without loads taken out"
