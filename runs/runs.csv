@@ -12,3 +12,4 @@ lane-full-7,3220d5c,smj_lane,sign-off,95.4,0,9.0,0,0,2105,12708,lane_full_7.rst
 engine-full-2,2ea489d,smj_engine,sign-off,71.0,0,5.6,0,0,8608,65912,engine_full_2.rst
 engine-full-3,d18d98c,smj_engine,sign-off,71.0,0,5.6,0,0,8608,65912,engine_full_3.rst
 engine-full-4,4dd8bb1,smj_engine,sign-off,29.8,0,7.4,0,0,7941,59299,engine_full_4.rst
+engine-hold-1,322105c,smj_engine,sign-off slack,81.0,0,7.7,0,,7711,55029,engine_hold_share.rst
