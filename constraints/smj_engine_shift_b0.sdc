@@ -1,0 +1,10 @@
+# A0 constraints
+source [file join [file dirname [info script]] smj_engine_shift.sdc]
+
+# scan clock
+# Test-chip correlation for the B0 stepping doubled the hold uncertainty from 5 to 10 ps.
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# design rules
+# The same correlation lowered the data-net transition limit from 150 to 110 ps. Clock paths keep their 80 ps.
+set_max_transition 110 [current_design]

@@ -1,0 +1,124 @@
+source [file dirname [info script]]/../flow/engine_settings.tcl
+source $flow_dir/lane_checks.tcl
+source [file dirname [info script]]/common.tcl
+set start_dir $::env(ENGINE_B0_START)
+set func_sdc $::env(ENGINE_B0_SDC)
+set shift_sdc $::env(ENGINE_B0_SHIFT_SDC)
+
+# A0 layout in both modes
+read_engine_corners
+read_db $start_dir/7_final.odb
+set block [ord::get_db_block]
+
+# The top's database holds the A0 lane's abstract. The B0 lane's abstract is read as a library of its own, named
+# after its copy here, and takes that place at every lane with the same pins.
+set lane_abstract $build_dir/smj_lane_b0.lef
+file copy -force $lane_lef $lane_abstract
+read_lef $lane_abstract
+set b0_lane [[[ord::get_db] findLib [file rootname [file tail $lane_abstract]]] findMaster $lane_master]
+foreach name $lane_names {
+  if {![[$block findInst $name] swapMaster $b0_lane]} {
+    fail "$name cannot take the B0 lane's abstract"
+  }
+}
+
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+define_modes [concat $slow_libs $lane_lib_slow] [concat $fast_libs $lane_lib_fast]
+read_parasitics $start_dir/7_final_SS.spef $start_dir/7_final_FF.spef
+set ::clock_tree_built 1
+read_mode_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+pad_cells
+
+# violations before
+set a0_cells [cell_places]
+set a0_macros [macro_places]
+detailed_route -check_only -output_drc $reports/b0_route_a0.rpt -verbose 0
+set a0_markers [route_markers $reports/b0_route_a0.rpt]
+report_violations A0 $reports/b0_violations_a0.txt
+
+set clock_cells [hold_clock_network]
+puts "Clock network: [llength $clock_cells] cells left as they are"
+
+# Hold is repaired to 8 ps of slack under the B0 constraints, since sign-off read the top's hold 7.6 ps under the
+# flow's at FF (engine-full-4). Transitions are mended with the A0 repair's margin under the limit.
+set hold_target 8
+set transition_target [expr {$repair_max_transition - $repair_slew_margin}]
+
+# A second round starts from the extracted wires of the first, where the first leaves a miss.
+for {set round 1} {$round <= 2} {incr round} {
+  set before [cell_places]
+  remove_fillers
+  global_route -start_incremental
+
+  # transitions
+  # Transitions are mended ahead of hold, whose repair then sees the stronger drivers. The test inputs are freed
+  # while transitions are read, as sign-off reads them.
+  unset_case_analysis [get_ports $case_ports]
+  lassign [mend_transitions $transition_target $repair_max_transition] resized buffered open
+  read_func_constraints
+
+  # hold
+  # Many hold ends are head registers that are setup-critical too. Repair keeps every setup slack, and a delay cell
+  # at an end that it leaves is taken back where it breaks setup.
+  unset_dont_use $hold_buffer_cells
+  repair_timing -hold -hold_margin $hold_target -skip_cell_moves {*}$hold_repair_options
+  set delay_cells [delay_hold_ends $hold_target]
+  set_dont_use $hold_buffer_cells
+
+  # new and resized cells
+  set locked [lock_unchanged $before]
+  legalize
+  release_locked $locked
+  lassign [changed_cells $before] added changed moved removed
+  set cleared [clear_wires [concat $added $changed $moved]]
+  global_route -end_incremental
+  puts [format "Round %d: %d cells added, %d resized, %d moved and %d removed, %d delay cells at hold ends, %d drivers resized and %d buffers for transitions, %d nets left open, %d wires cleared" \
+    $round [llength $added] [llength $changed] [llength $moved] [llength $removed] $delay_cells $resized $buffered \
+    $open $cleared]
+
+  # fillers
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose -report_file_name $reports/b0_check_placement.txt
+  check_supplies
+
+  set markers [route_again $reports/b0_route.rpt]
+  puts "Round $round: [llength $markers] router markers"
+  # The database and DEF are written before extraction, which drops the router's patches.
+  write_db $build_dir/7_final.odb
+  write_def $build_dir/7_final.def
+
+  # parasitics
+  # The kit has one set of extraction rules, so both corners' files hold the same parasitics.
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+  foreach corner {SS FF} {
+    write_spef $build_dir/7_final_$corner.spef
+  }
+  read_parasitics $build_dir/7_final_SS.spef $build_dir/7_final_FF.spef
+  set violations $reports/b0_violations_round_$round.txt
+  lassign [report_violations "Round $round" $violations] ends pins wns
+  if {$ends == 0 && $pins == 0} {
+    break
+  }
+}
+file copy -force $violations $reports/b0_violations_b0.txt
+
+# netlists
+write_verilog -remove_cells [list $tap_master {*}$filler_cells] $build_dir/7_final.v
+write_verilog -include_pwr_gnd $build_dir/7_final_power.v
+
+# paths
+foreach scene $scenes {
+  lassign $scene mode corner name
+  report_checks -path_delay max -scenes $name -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+    > $reports/b0_setup_${mode}_[string tolower $corner].txt
+  report_checks -path_delay min -scenes $name -group_path_count 10 -digits 1 \
+    > $reports/b0_hold_${mode}_[string tolower $corner].txt
+}
+
+# changes and targets
+set total [report_changes $a0_cells $reports/b0_changes.txt]
+check_targets $ends $pins $wns $total $a0_cells $clock_cells $a0_macros $markers $a0_markers
