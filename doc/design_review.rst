@@ -84,7 +84,9 @@ The testbench found S6 against the interface specification.
        exceed the 4% change limit.
      - The A0 flow repairs to 110 ps and a 10 ps hold margin, and repeaters
        over lanes are sized for 110 ps.
-     - B0 readiness count on each routed database (not built yet)
+     - B0 readiness check on each routed A0 database: 0 cells of the lane
+       in run lane-full-7 and 5 cells of the top (0.01%) in run
+       engine-full-4
    * - R11
      - serious
      - A transit stage beside the lane made the grant a round trip across
@@ -131,7 +133,9 @@ The testbench found S6 against the interface specification.
        lanes' current.
      - The sign-off takes each lane's power from its own run by default, and
        the engine's run record must show the lanes in its total.
-     - the engine's IR-drop run (not built yet)
+     - the drop analysis in the sign-off of run engine-full-4, whose
+       201.3 mW includes the eight lanes at 24.07 mW each from run
+       lane-full-7
    * - S6
      - minor
      - A second outer record of a key meets a group whose inner source has

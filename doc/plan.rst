@@ -372,19 +372,82 @@ engine.
 Floorplan
 ---------
 
-Lane size
-~~~~~~~~~
+Size
+~~~~
 
-The lane came out at 9,350 placed cells at its first placement, against the
-plan's estimate of 22,000. The flop count is close to the plan's, and the other
-cells at synthesis are about a quarter of the plan's figure.
+The planned size is 13,000 placed cells for the lane and about 161,000 for the
+engine, eight lanes and the top. The first estimate was 22,000 cells a lane
+and 190,000 an engine. The flops came out close to that estimate, but the
+lane's logic maps to about a quarter of the 19,000 other cells that it
+assumed. Nothing is padded to reach the first estimate and nothing is cut. The
+lane is measured at the chosen result FIFO depth of 10, the largest of the
+accepted range.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - plan
-     - built
+     - first estimate
+     - planned
+     - measured
+     - run
+   * - lane cells after synthesis
+     -
+     -
+     - 8,527
+     - lane-full-7
+   * - lane flops
+     -
+     -
+     - 3,373
+     - lane-full-7
+   * - lane placed cells
+     - about 22,000
+     - 13,000
+     - 12,708
+     - lane-full-7
+   * - top cells after synthesis
+     - about 14,000
+     -
+     - 21,991
+     - engine-full-4
+   * - top flops
+     -
+     -
+     - 8,832
+     - engine-full-4
+   * - top placed cells
+     -
+     - about 59,000
+     - 59,299
+     - engine-full-4
+   * - engine placed cells
+     - about 190,000
+     - about 161,000
+     - 160,963 (8 x 12,708 + 59,299)
+     - lane-full-7, engine-full-4
+
+Placed cells are the standard cells of the routed layout, with the repeaters,
+clock buffers and hold buffers of the layout flow, and without taps, fill and
+macros. The top's flops are all in the stream slices, the merge and the
+registers, and its placed cells are mostly the repeaters and hold buffers
+of its long wires and fabric inputs. ``make cell-breakdown`` counts each
+level's placed cells by kind from its routed layout.
+
+The locked cell figure of the lane (``cells`` in its locked limits) is 26,000,
+twice its planned size, because synthesis settings alone move the count by
+about half. The top's stays at 28,000.
+
+The lane's first placement (run lane-place-1, at a FIFO depth of 8) gave the
+figures from which its outline below was derived. Its cell count of 9,350
+excludes taps and SRAMs and includes the buffers of placement repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first estimate
+     - lane-place-1
    * - flops
      - about 3,000
      - 2,984
@@ -404,11 +467,6 @@ cells at synthesis are about a quarter of the plan's figure.
      -
      - 136.62 by 68.31 um
 
-The built figures are those of run lane-place-1, at a FIFO depth of 8. Its
-cell count excludes taps and SRAMs and includes the buffers of placement
-repair. At the chosen depth of 10 the routed lane has 12,708 cells, hold
-buffers included, and a die of 139.32 by 69.66 um (run lane-full-6).
-
 Lane outline
 ~~~~~~~~~~~~
 
@@ -421,6 +479,11 @@ of the row height (0.27 um) and the M4 pitch (0.048 um), so the SRAMs' M4 pins
 land on tracks. The core height is then rounded up to 237 rows, 63.99 um, and
 the die is 136.62 by 68.31 um with a core of 132.30 by 63.99 um. The starting
 utilization is 51.9%, and 54.0% after placement repair.
+
+At the FIFO depth of 10 the netlist has 1,765.0 um2 of cells, and the same
+steps give a core of 135.00 by 65.34 um and a die of 139.32 by 69.66 um
+(9,705 um2, run lane-full-7). That outline is frozen for B0 and locked as a
+goal of at most 9,706 um2 of die area.
 
 SRAM banks
 ~~~~~~~~~~
@@ -471,8 +534,9 @@ Lane pins
 
 All 547 signal pins and the clock are on the north edge, alternating between M3
 and M5 and each snapped to its own layer's tracks. They run from 2.16 um inside
-the west core corner to 2.16 um inside the east one, 127.98 um for 548 slots, so
-adjacent pins are 0.234 um apart and pins on one layer 0.468 um apart. The clock
+the west core corner to 2.16 um inside the east one, 130.68 um for 548 slots in
+the built lane, so adjacent pins are 0.239 um apart and pins on one layer
+0.478 um apart (run lane-full-7). The clock
 takes the middle slot, where the top's clock tree reaches the lane from the
 spine.
 
@@ -518,8 +582,10 @@ around a V0 cut be exactly as wide as the cut (run lane-full-4). Every third M6 
 lane in the bands between the M6 supply strap pairs, stopping 0.192 um short of
 each pair, and the same track index repeats over the die so that the top's
 buses run straight across the lane. The six strap pairs, 1.184 um wide at a
-10.8 um pitch, leave 7 bands. That reserves 304 of the 1,067 M6 tracks (28.5%),
-which is a third of the tracks that the straps and their clearance leave free.
+10.8 um pitch, leave 7 bands. In run lane-full-7 that reserves 309 of the
+1,088 M6 tracks (28.4%), a third of the tracks that the straps and their
+clearance leave free. The plan asks for a third of all the lane's M6 tracks,
+so the reservation rises to at least that share in the next lane run.
 The lane's abstract leaves the reserved tracks open and obstructs each other M6
 track with a thin shape, so the top's wires on the reserved tracks need only
 the narrow spacing.
@@ -583,7 +649,8 @@ As built, the spine is 75.048 um high and the channels 9.864 um wide, which
 gives a die of 624.132 by 216.540 um (135,150 um2, run engine-full-2). With a
 spine of 47 or 59 um the buses past lanes 3 and 7 fell to M2 and the global
 route overflowed, or detailed routing stalled near 950 markers (run
-engine-full-1).
+engine-full-1). The outline is unchanged since, frozen for B0 and locked as a
+goal of at most 135,150 um2 of die area.
 
 Each lane's stream slices are placed in the spine beside its input pins, and
 the transit slices and merge of each port under the result pins of lanes 3 and
@@ -624,7 +691,8 @@ The engine has one supply, ``VDD`` and ``VSS``. The static drop is at most 3%
 per rail at the slow corner (18.9 mV at 0.63 V), with each SRAM taken at 3 mW.
 Because the drops of the two levels add, 1% (6.3 mV) is the lane's, from its M6
 pins to its cells, and 2% (12.6 mV) the top's, from its M9 pins to the lanes'
-M6 pins. The engine's analysis takes each lane's power from the lane's own run.
+M6 pins. Each share is the drop limit in its level's locked limits. The
+engine's analysis takes each lane's power from the lane's own run.
 The SRAMs draw 12 mW a lane and 96 mW an engine at that figure.
 
 .. list-table::
@@ -729,12 +797,12 @@ hops (run engine-full-2), against 602 after (run engine-full-4).
    * - lane
      - 4
      - 3,373
-     - 841 to 844, run lane-route-2
+     - 841 to 844, run lane-full-7
      - ``scan_in[3:0]``, ``scan_out[3:0]``
    * - top
      - 12
      - 8,828
-     - 732 to 736, run engine-full-1
+     - 732 to 736, run engine-full-4
      - bits 43 to 32
    * - engine
      - 44
@@ -749,25 +817,26 @@ output. The scan shift simulation (``make scan-shift``) traces every chain in
 each level's final netlist and shifts a random pattern through it in shift
 mode. It fails on a broken, swapped or wrongly inverted chain, and on any scan
 flop that is on no chain (``make scan-shift-selftest`` shows it failing on
-three such faults). Every clock gate is an ``ICGx1_ASAP7_75t_L``
-behind the ``clock_gate`` wrapper, with ``scan_en`` on its test enable, so every
+three such faults). Every clock gate is a kit ICG cell behind the
+``clock_gate`` wrapper (``ICGx1_ASAP7_75t_L`` in the lane and
+``ICGx4_ASAP7_75t_L`` in the top), with ``scan_en`` on its test enable, so every
 gate is open while shifting.
 
-.. list-table::
+.. list-table:: Clock gates in runs lane-full-7 and engine-full-4
    :header-rows: 1
 
    * - level
      - clock gates
      - what they gate
    * - lane
-     - 15
+     - 17
      - two skid entries, two sets of bank key and first-record registers,
-       seven FIFO entries and the FIFO head, three shadows
+       nine FIFO entries and the FIFO head, three shadows
    * - top
      - 54
      - head and skid entry of each of the 26 slices, the two merge registers
    * - engine
-     - 174
+     - 190
      -
 
 Sign-off levels and the B0 revision
@@ -796,8 +865,9 @@ readiness check runs on every routed A0 database.
 
 The B0 revision is an ECO on the routed A0 database of each level. The clock
 tree, SRAMs, pins, power grid, outline and RTL are frozen. At most 4% of each
-level's cells may be added, resized or moved, which is 374 cells of the lane at
-its first placement count, and setup WNS stays non-negative. One script per
+level's cells may be added, resized or moved, which is 508 cells of the lane
+(run lane-full-7) and 2,371 of the top (run engine-full-4), and setup WNS stays
+non-negative. One script per
 level makes the change, its netlist is proved equivalent to the A0 netlist, and
 it is signed off again on the B0 limits (10 ps hold uncertainty, 110 ps data
 transition) through a variant of each configuration with a ``[frozen]`` table.
@@ -838,10 +908,13 @@ Differences from the first plan
      - drains the rest of the halted join and then sends its end beat
    * - lane size
      - about 22,000 cells, core about 148 by 74 um
-     - 9,350 cells, core 132.30 by 63.99 um
+     - 13,000 placed cells planned, core 135.00 by 65.34 um
+   * - engine size
+     - about 190,000 cells
+     - about 161,000 placed cells planned
    * - lane pins
      - about 510, about 0.3 um apart
-     - 548, 0.234 um apart
+     - 548, 0.239 um apart
    * - SLVT
      - in the compare cone
      - none at the first placement, which met setup in LVT
@@ -853,13 +926,14 @@ Differences from the first plan
      - chip enables held low by ``test_mode``
    * - M6 reservation
      - a third of the lane's M6 tracks
-     - 304 of 1,067 (28.5%), a third of those clear of the supply straps
+     - a third of those clear of the supply straps in run lane-full-7, to rise
+       to a third of all
    * - spine
      - about 45 um
-     - 47.22 um by the planned demand, at 89% use by the built one
+     - 75.048 um, since narrower spines overflowed at global route
    * - engine die
      - about 665 by 195 um
-     - 613.656 by 186.030 um
+     - 624.132 by 216.540 um
    * - repeater spacing over lanes
      - about 158 um
-     - 146.6 um
+     - 149.184 um, one lane step of the built die
