@@ -63,14 +63,17 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef: $(handoff_layout_$(1)_$(2))/7_final.gds
 	@mkdir -p $$(@D)
 	cp $(handoff_layout_$(1)_$(2))/7_final_$$*.spef $$@
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_func.sdc: $(call handoff_sdc,$(1),$(2),func)
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_func.sdc: $(call handoff_sdc,a0,$(2),func) $(call handoff_sdc,$(1),$(2),func)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$(if $(filter b0,$(1)),$(handoff_b0_sdc),cp $$< $$@)
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_shift.sdc: $(call handoff_sdc,$(1),$(2),shift)
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_shift.sdc: $(call handoff_sdc,a0,$(2),shift) $(call handoff_sdc,$(1),$(2),shift)
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	$(if $(filter b0,$(1)),$(handoff_b0_sdc),cp $$< $$@)
 endef
+
+# A B0 file sources its A0 file beside it, so the hand-off copy holds the A0 file followed by the B0 lines.
+handoff_b0_sdc = { cat $$<; grep -v -E '^source .*smj_[a-z_]*\.sdc' $$(word 2,$$^); } > $$@
 
 # The lane's abstract and timing models are the views that its revision of the top was built with.
 define handoff_lane_views
