@@ -13,6 +13,11 @@ include flow/engine.mk
 include model/model.mk
 include tb/tb.mk
 include checks/checks.mk
+include checks/breakdown.mk
+include checks/b0.mk
+include tests/cases/frozen_layout.mk
+include flow/handoff.mk
+include tools/eco.mk
 
 .PHONY: help ci ci-function ci-lane-flow ci-early signoff
 
@@ -21,12 +26,22 @@ help:
 	@echo "make model       model-check the bank protocol"
 	@echo "make lane-place  lane from RTL to placement"
 	@echo "make engine-place  engine top from RTL to placement"
-	@echo "make signoff     every level to GDS, its sign-off and the own checks"
+	@echo "make lane-b0     the lane's B0 ECO on its routed A0 layout"
+	@echo "make engine-b0   the engine top's B0 ECO on its routed A0 layout"
+	@echo "make signoff     A0 and B0 of every level to GDS, their sign-off and the own checks"
+	@echo "make handoff     the hand-off views of A0 and B0 with their timing summary"
 
 # sign-off of the function at both levels
+# The two levels run side by side on half the jobs each, and each level's output is shown whole when it ends.
+CI_FUNCTION_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+
 ci-function:
-	signoff run signoff/smj_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_function
-	signoff run signoff/smj_engine.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine_function
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function-lane ci-function-engine
+
+ci-function-lane ci-function-engine: ci-function-%:
+	signoff run signoff/smj_$*.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/$*_function
+
+.PHONY: ci-function-lane ci-function-engine
 
 # the lane through placement, its equivalence and its floorplan targets
 ci-lane-flow: lane-place lane-equivalence lane-floorplan-check
@@ -36,14 +51,65 @@ ci-early: lane-place engine-place
 	signoff run signoff/smj_lane.toml --early build/lane/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_early
 	signoff run signoff/smj_engine.toml --early build/engine/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine_early
 
-ci: ci-function ci-lane-flow ci-early
-	@echo "ci: 3 passed, 0 failed"
+# Every part runs, even after one fails, and the summary counts the parts by their exit status.
+CI_PARTS = ci-function ci-lane-flow ci-early
 
-# Every level is rebuilt to GDS and signed off whole, the lane first, since the top's sign-off reads the lane's
-# verdict from its default folder. The project's own checks follow.
-signoff: lane-final engine-final
-	@status=0; \
-	signoff run signoff/smj_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/smj_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
+ci:
+	@passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$part; then result=passed; passed=$$((passed + 1)); \
+	  else result=failed; failed=$$((failed + 1)); fi; \
+	  echo "$$part $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Every level is rebuilt to GDS, A0 by its flow and B0 by the ECO on A0's routed layout, and signed off whole, with
+# the own checks of both revisions. A top takes its lane's verdict from the lane's own run under build/signoff, so each
+# top's sign-off waits for its lane's. The parts run side by side as their inputs are ready, each keeps its log and
+# status, and the target fails unless every sign-off gives SIGNOFF PASS and every own check passes.
+# SIGNOFF_FLAGS passes --record or --release to every sign-off run.
+SIGNOFF_LOGS = build/signoff_logs
+SIGNOFF_FLAGS ?=
+SIGNOFF_PARALLEL ?= 6
+signoff_runs = smj_lane smj_engine smj_lane_b0 smj_engine_b0
+
+$(SIGNOFF_LOGS)/smj_lane.status: lane-final
+$(SIGNOFF_LOGS)/smj_lane_b0.status: lane-b0
+$(SIGNOFF_LOGS)/smj_engine.status: engine-final $(SIGNOFF_LOGS)/smj_lane.status
+$(SIGNOFF_LOGS)/smj_engine_b0.status: engine-b0 $(SIGNOFF_LOGS)/smj_lane_b0.status
+
+$(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(signoff_runs))): $(SIGNOFF_LOGS)/%.status:
+	@mkdir -p $(@D)
+	@signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$*.log | tail -n 1); \
+	  echo "$*: $${verdict:-no verdict in $(SIGNOFF_LOGS)/$*.log}" | tee $@
+
+$(SIGNOFF_LOGS)/own_checks.status: engine-final
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1; \
+	  echo "own checks A0: exit $$?" | tee $@
+
+$(SIGNOFF_LOGS)/own_checks_b0.status: engine-b0
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory own-checks-b0 > $(SIGNOFF_LOGS)/own_checks_b0.log 2>&1; \
+	  echo "own checks B0: exit $$?" | tee $@
+
+$(SIGNOFF_LOGS)/equivalence.status: lane-b0 engine-b0
+	@mkdir -p $(@D)
+	@$(MAKE) --no-print-directory lane-b0-equivalence engine-b0-equivalence > $(SIGNOFF_LOGS)/equivalence.log 2>&1; \
+	  echo "B0 against A0 equivalence: exit $$?" | tee $@
+
+signoff_statuses = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(signoff_runs) own_checks own_checks_b0 equivalence))
+
+# The statuses are made again on every call.
+signoff:
+	@rm -f $(signoff_statuses)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(signoff_statuses) || true
+	@grep -h -E ': (pass|FAIL)' $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_b0.log || true
+	@cat $(signoff_statuses)
+	@! grep -h -v -E ': SIGNOFF PASS|: exit 0$$' $(signoff_statuses) > /dev/null
+
+# hand-off views of A0 and B0 at both levels, with their timing summary
+handoff: $(HANDOFF_DIR)/manifest.txt
