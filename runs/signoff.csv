@@ -24,15 +24,15 @@ smj_lane,bench_lane_records_per_kcycle,1000
 smj_lane,bench_lane_tuples_per_kcycle,996
 smj_lane,bench_workload_begin_ns,627
 smj_lane,bench_workload_end_ns,2849
-smj_lane,cell_area_um2,2104.59
+smj_lane,cell_area_um2,2123.58
 smj_lane,core_area_um2,8820.9
 smj_lane,die_area_um2,9705.03
 smj_lane,excepted_endpoints,0
 smj_lane,exceptions,4
-smj_lane,hold_slack_ns,0.009007
+smj_lane,hold_slack_ns,0.00886
 smj_lane,period_ns,1.111
-smj_lane,power_mw,24.0721
-smj_lane,setup_slack_ns,0.095383
+smj_lane,power_mw,24.075
+smj_lane,setup_slack_ns,0.097909
 smj_lane,synth_cells,8527
 smj_lane,timed_endpoints,14584
-smj_lane,wire_length_um,121794
+smj_lane,wire_length_um,122170
