@@ -16,6 +16,7 @@ include checks/checks.mk
 include checks/breakdown.mk
 include checks/b0.mk
 include tests/cases/frozen_layout.mk
+include tests/cases/cases.mk
 include flow/handoff.mk
 include tools/eco.mk
 
