@@ -1,0 +1,51 @@
+ci-1 and ci-2: CI on a clean clone
+==================================
+
+CI ran twice on a fresh clone with HOME set to a new empty folder. Run ci-1
+took commit e5866ea with the working tree's changes to ``.ci/run``, the
+Makefile and ``tools/`` applied, and run ci-2 took commit b73d76f, where these
+changes are committed. ``make ci`` passed its three parts in both, in 11 min
+51 s and 11 min 48 s of wall time.
+
+.. code-block:: text
+
+   env -i HOME=<empty folder> PATH=$PATH FLOW_HOME=$FLOW_HOME bash .ci/run
+
+The two levels' function sign-offs used to run one after the other with 8
+jobs each. They now run side by side with 4 jobs each, and the part takes as
+long as the top's run alone. The lane's flow and equivalence parts are cheap
+beside them, and the early sign-off includes the top's placement, which needs
+the lane routed first. Lines of ci-2:
+
+.. code-block:: text
+
+   ci-function passed in 524 s
+   ci-lane-flow passed in 13 s
+   ci-early passed in 170 s
+   ci: 3 passed, 0 failed
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 11:47.87
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - clean-clone CI of f20c48e
+     - ci-1
+     - ci-2
+   * - lane function sign-off
+     - 455 s, 8 jobs
+     - 398 s, 4 jobs
+     - 413 s, 4 jobs
+   * - top function sign-off
+     - 536 s, 8 jobs, after the lane's
+     - 526 s, 4 jobs, beside the lane's
+     - 523 s, 4 jobs, beside the lane's
+   * - whole CI
+     - 20 min 25 s
+     - 11 min 51 s
+     - 11 min 48 s
+
+The machine was shared with other jobs, at a load average of about 13 on 15
+cores during ci-1 and 20 to 24 during ci-2, so each figure holds only for its
+own load. No copy of the shared lock stood beside any of the clones, so the
+sign-off's lock check was not applicable in these runs.
