@@ -89,7 +89,7 @@ endef
 # The top's timing models and abstract are written from its routed DEF and SPEF with the lane's views, one corner a
 # session. The abstract comes from the SS session.
 define handoff_engine_views
-$(HANDOFF_WORK)/$(1)/smj_engine_views.sdc: $(call handoff_sdc,$(1),smj_engine,func)
+$(HANDOFF_WORK)/$(1)/smj_engine_views.sdc: $(HANDOFF_DIR)/$(1)/smj_engine/smj_engine_func.sdc
 	@mkdir -p $$(@D)
 	grep -v -E '^\s*set_driving_cell' $$< > $$@
 
