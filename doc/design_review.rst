@@ -84,9 +84,9 @@ The testbench found S6 against the interface specification.
        exceed the 4% change limit.
      - The A0 flow repairs to 110 ps and a 10 ps hold margin, and repeaters
        over lanes are sized for 110 ps.
-     - B0 readiness check on each routed A0 database: 0 cells of the lane
-       in run lane-full-7 and 5 cells of the top (0.01%) in run
-       engine-full-4
+     - B0 readiness check on each routed A0 database (0 cells of the lane and
+       0 of the top in run signoff-clean-1), and the B0 ECO of each level,
+       which changed no cell (runs lane-b0-1 and engine-b0-1)
    * - R11
      - serious
      - A transit stage beside the lane made the grant a round trip across
@@ -133,9 +133,9 @@ The testbench found S6 against the interface specification.
        lanes' current.
      - The sign-off takes each lane's power from its own run by default, and
        the engine's run record must show the lanes in its total.
-     - the drop analysis in the sign-off of run engine-full-4, whose
-       201.3 mW includes the eight lanes at 24.07 mW each from run
-       lane-full-7
+     - the drop analysis in the sign-off of run engine-full-5, whose
+       201.2 mW includes the eight lanes at 24.08 mW each from run
+       lane-full-8
    * - S6
      - minor
      - A second outer record of a key meets a group whose inner source has

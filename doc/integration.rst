@@ -20,7 +20,7 @@ rows and channels of 9.864 um between the lanes. Lanes 0 to 3 form the upper
 row, mirrored about the x axis, and lanes 4 to 7 the lower row, so every
 lane's pin edge faces the spine.
 
-.. list-table:: Lower-left corners of the lanes in run engine-full-4
+.. list-table:: Lower-left corners of the lanes in run engine-full-5
    :header-rows: 1
 
    * - lanes
@@ -45,7 +45,7 @@ lane's pin edge faces the spine.
      - 1.088 um
 
 The engine's LEF gives the exact shape, layer and position of every pin. The
-table gives where each group stands on the die edge in run engine-full-4. The
+table gives where each group stands on the die edge in run engine-full-5. The
 pins are frozen for B0, so both revisions share them.
 
 .. list-table::
@@ -205,7 +205,7 @@ Liberty arcs count from its clock pins, so its own insertion delay is inside
 them. The mean arrival at the top's registers, for balancing the chip's clock
 tree, moves with each layout.
 
-.. list-table:: Mean clock arrival at the top's registers, from the sign-off of run engine-full-4
+.. list-table:: Mean clock arrival at the top's registers, from the sign-off of run engine-full-5
    :header-rows: 1
 
    * - clock
@@ -213,13 +213,13 @@ tree, moves with each layout.
      - TT
      - FF
    * - ``core_clk``, and ``scan_clk`` in shift mode
-     - 488 ps
-     - 371 ps
-     - 305 ps
+     - 507 ps
+     - 385 ps
+     - 316 ps
    * - ``cfg_clk``
-     - 498 ps
-     - 372 ps
-     - 301 ps
+     - 519 ps
+     - 387 ps
+     - 313 ps
 
 Resets
 ------
@@ -306,18 +306,18 @@ to the engine's pins comes on top of it.
      - M6 pins to the cells
      - 1% (6.3 mV)
      - 0.317%
-     - 0.303%
-     - lane-full-7
+     - 0.309%
+     - lane-full-8
    * - top
      - M9 pins to the lanes' M6 pins
      - 2% (12.6 mV)
      - 1.27%
      - 1.26%
-     - engine-full-4
+     - engine-full-5
 
-The engine draws 201.3 mW at the slow corner on the testbench's sustained
-workload (run engine-full-4). That figure includes the eight lanes at
-24.07 mW each from their own run (lane-full-7), and the top's drop analysis
+The engine draws 201.2 mW at the slow corner on the testbench's sustained
+workload (run engine-full-5). That figure includes the eight lanes at
+24.08 mW each from their own run (lane-full-8), and the top's drop analysis
 draws the lanes' current at their supply pins. Each of the 32 SRAMs is taken at
 3 mW, as the specification requires, and the SRAM model has a typical view
 only, so the power and the drops are estimates.
@@ -325,11 +325,16 @@ only, so the power and the drops are estimates.
 Routing over the lanes
 ----------------------
 
-Each lane routes its own signals on M2 to M6. It keeps a share of at least a
-third of its M6 tracks for the top, the same track indices over the whole lane
-width. The lane's LEF leaves those tracks open and obstructs every other M6
-track, so the top's wires on them need only the narrow spacing. The top uses
-the layers over a lane as the table gives.
+Each lane routes its own signals on M2 to M6. It keeps two M6 tracks in every
+five for the top, those whose index is 0 or 2 counted from the lane's lower
+edge, with the same indices over the whole lane width. Outside the bands of
+its M6 supply straps that is 373 of the lane's 1,088 M6 tracks (34.3%, run
+lane-route-3). The lane's LEF leaves those tracks open and obstructs every
+other M6 track with a shape one wire wide, so the top's wires on them need
+only the narrow spacing. Over the pin row, the lane's M3 and M5 wires keep to
+the pins' own tracks, and the LEF leaves the rest of the row open for the
+top's access to the pins. The top uses the layers over a lane as the table
+gives.
 
 .. list-table::
    :header-rows: 1
@@ -337,26 +342,31 @@ the layers over a lane as the table gives.
    * - layer
      - the top's use over a lane
    * - M6
-     - the result buses from the lanes to the merge, on the tracks that the
-       lane keeps open
+     - short jogs that reach the lane's pins, on the tracks that the lane
+       keeps open
    * - M7
      - the fabric stream wires from the die edge to the stream slices, and the
        supply straps that land on the lane's M6 pins
    * - M8, M9
      - supply straps
 
-No cell of the top stands over a lane. A wire that crosses lanes is repeated
-only in the channels, one lane step (149.184 um) apart, by buffers sized for
-the B0 transition limit. The fabric stream wires cross only their own lane and
-are not repeated.
+The long buses between the lanes and the merge run in the spine between the
+two lane rows. No cell of the top stands over a lane. A wire that crosses
+lanes is repeated only in the channels, one lane step (149.184 um) apart, by
+buffers sized for the B0 transition limit. The fabric stream wires cross only
+their own lane and are not repeated.
 
-.. list-table::
+.. list-table:: the top's M6 wires in run engine-route-1
    :header-rows: 1
 
    * - figure
      - value
-   * - lane M6 tracks kept open for the top
-     - from the release run
+   * - nets with M6 wires over the lanes
+     - 764, 4,915 um in all
+   * - M6 wire in the spine
+     - 98,433 um
+   * - M6 use in global route, all of the top
+     - 16.29% of 2,164,840 track units
 
 Scan and test
 -------------
@@ -399,28 +409,28 @@ bits 43 to 32 to the top. No chain is longer than 1,000 flops.
      - lane ``k``
      - 844
      - true
-     - lane-full-7
+     - lane-full-8
    * - ``4k+3``
      - lane ``k``
      - 841
      - inverted
-     - lane-full-7
+     - lane-full-8
    * - 32 to 42
      - top
      - 736
      - true
-     - engine-full-4
+     - engine-full-5
    * - 43
      - top
      - 732
      - true
-     - engine-full-4
+     - engine-full-5
 
 Chains are stitched by placement, so their order comes with each layout in a
 chain file that lists every flop's position and inversion. Each scan flop has
 only an inverted output, so every flop inverts the chain once, and a chain of
 odd length gives ``scan_in`` back inverted. The scan shift simulation passed a
-pattern through all 44 chains of run engine-full-4. The four reset
+pattern through all 44 chains of both revisions in run signoff-clean-1. The four reset
 synchronizer registers are on no chain. The SRAMs are idle in test, so scan
 does not cover them or the wires into them. Only the func and shift modes are
 constrained, and capture at speed is not timed. In the RTL, ``scan_out`` is
@@ -460,38 +470,36 @@ added, resized or moved, and setup slack stays non-negative.
      - 80 ps
      - 80 ps
 
-The A0 flow already repairs to the B0 transition limit and keeps a hold margin
-of at least 10 ps, so that B0 needs few changes. The B0 readiness check
-estimates on each A0 database how many cells the B0 rules would touch, one
-for each data net over 110 ps and one for each hold endpoint under 10 ps of
-slack.
+The A0 flows already repair to the B0 transition limit and keep a hold margin
+of at least 10 ps under the A0 constraints. On the layouts of commit b73d76f
+the ECO of each level found no hold end under its B0 target and no pin over
+110 ps, and changed no cell, so the B0 layouts are the A0 layouts byte for
+byte, and the two revisions are interchangeable in the chip.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells that B0 would touch in A0
      - cells that the ECO changed
      - limit
    * - lane
-     - 0 of 12,708 (run lane-full-7)
-     - from the B0 release run
+     - 0 of 13,018 (run lane-b0-1)
      - 4%
    * - top
-     - 5 of 59,299, 0.01% (run engine-full-4)
-     - from the B0 release run
+     - 0 of 55,741 (run engine-b0-1)
      - 4%
 
-B0 has its own GDS, netlist, SPEF, Liberty views and constraints. Its LEF has
-the same pins and outline as A0's.
+B0 has its own constraints and Liberty views, and its GDS, netlist, SPEF and
+LEF equal A0's.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions and both levels into
 ``build/handoff/``, with a timing summary and a manifest of every file with its
-size and SHA-256. The views are handed over from the release runs, the last
-A0 and B0 runs of each level.
+size and SHA-256 (43 files in run handoff-1). Nothing that it writes is
+committed. Each B0 SDC is handed over with its A0 file's lines ahead of the B0
+lines, since the B0 file reads the A0 file beside it.
 
 .. list-table::
    :header-rows: 1
@@ -530,11 +538,14 @@ written from constraints without the driving cells, since a driving cell on the
 clock port would be counted into every arc.
 
 The table gives the worst slack (WNS) and total negative slack (TNS) of each
-level in each mode and corner. The A0 figures are those of the sign-off of the
-named runs, in which the top is timed with the lane's timing model. The
-release run's timing summary replaces them.
+level in each mode and corner, as ``make handoff`` wrote them in run handoff-1
+on the layouts of run signoff-clean-1. Each level is timed in OpenSTA from its
+final netlist and SPEF with its revision's constraints, the top with the lane's
+timing model, and TT reads the SS SPEF. These are the views' own figures. The
+sign-off's slack, which takes each port register's clock arrival and derates,
+is in the README.
 
-.. list-table:: Timing at sign-off, in ps
+.. list-table:: Timing of the hand-off views in ps, run handoff-1
    :header-rows: 1
 
    * - revision
@@ -545,148 +556,209 @@ release run's timing summary replaces them.
      - setup TNS
      - hold WNS
      - hold TNS
-     - run
    * - A0
      - lane
      - func
      - SS
-     - 95.4
-     - 0
-     - 18.6
-     - 0
-     - lane-full-7
+     - 94.3
+     - 0.0
+     - 20.3
+     - 0.0
    * - A0
      - lane
      - func
      - TT
-     - 195.3
-     - 0
-     - 12.8
-     - 0
-     - lane-full-7
+     - 194.9
+     - 0.0
+     - 15.2
+     - 0.0
    * - A0
      - lane
      - func
      - FF
-     - 245.4
-     - 0
-     - 9.0
-     - 0
-     - lane-full-7
+     - 242.7
+     - 0.0
+     - 10.1
+     - 0.0
    * - A0
      - lane
      - shift
      - SS
-     - 6,966.4
-     - 0
-     - 18.6
-     - 0
-     - lane-full-7
+     - 6,958.1
+     - 0.0
+     - 35.1
+     - 0.0
    * - A0
      - lane
      - shift
      - TT
-     - 7,113.0
-     - 0
-     - 12.8
-     - 0
-     - lane-full-7
+     - 7,105.3
+     - 0.0
+     - 21.4
+     - 0.0
    * - A0
      - lane
      - shift
      - FF
-     - 7,191.2
-     - 0
-     - 9.0
-     - 0
-     - lane-full-7
+     - 7,185.4
+     - 0.0
+     - 10.2
+     - 0.0
    * - A0
-     - engine
+     - top
      - func
      - SS
-     - 29.8
-     - 0
+     - 39.7
+     - 0.0
+     - 25.8
+     - 0.0
+   * - A0
+     - top
+     - func
+     - TT
+     - 211.6
+     - 0.0
+     - 19.3
+     - 0.0
+   * - A0
+     - top
+     - func
+     - FF
+     - 280.2
+     - 0.0
      - 14.7
-     - 0
-     - engine-full-4
+     - 0.0
    * - A0
-     - engine
-     - func
-     - TT
-     - 242.4
-     - 0
-     - 9.6
-     - 0
-     - engine-full-4
-   * - A0
-     - engine
-     - func
-     - FF
-     - 303.3
-     - 0
-     - 8.2
-     - 0
-     - engine-full-4
-   * - A0
-     - engine
+     - top
      - shift
      - SS
-     - 6,468.7
-     - 0
-     - 14.0
-     - 0
-     - engine-full-4
+     - 6,505.4
+     - 0.0
+     - 34.1
+     - 0.0
    * - A0
-     - engine
+     - top
      - shift
      - TT
-     - 6,755.1
-     - 0
-     - 9.2
-     - 0
-     - engine-full-4
+     - 6,789.6
+     - 0.0
+     - 19.1
+     - 0.0
    * - A0
-     - engine
+     - top
      - shift
      - FF
-     - 6,918.3
-     - 0
-     - 7.4
-     - 0
-     - engine-full-4
+     - 6,945.5
+     - 0.0
+     - 10.0
+     - 0.0
    * - B0
      - lane
-     - func, shift
-     - SS, TT, FF
-     - from the B0 release run
-     -
-     -
-     -
-     -
+     - func
+     - SS
+     - 94.3
+     - 0.0
+     - 15.3
+     - 0.0
    * - B0
-     - engine
-     - func, shift
-     - SS, TT, FF
-     - from the B0 release run
-     -
-     -
-     -
-     -
+     - lane
+     - func
+     - TT
+     - 194.9
+     - 0.0
+     - 10.2
+     - 0.0
+   * - B0
+     - lane
+     - func
+     - FF
+     - 242.7
+     - 0.0
+     - 5.1
+     - 0.0
+   * - B0
+     - lane
+     - shift
+     - SS
+     - 6,958.1
+     - 0.0
+     - 30.1
+     - 0.0
+   * - B0
+     - lane
+     - shift
+     - TT
+     - 7,105.3
+     - 0.0
+     - 16.4
+     - 0.0
+   * - B0
+     - lane
+     - shift
+     - FF
+     - 7,185.4
+     - 0.0
+     - 5.2
+     - 0.0
+   * - B0
+     - top
+     - func
+     - SS
+     - 39.7
+     - 0.0
+     - 20.8
+     - 0.0
+   * - B0
+     - top
+     - func
+     - TT
+     - 211.6
+     - 0.0
+     - 14.3
+     - 0.0
+   * - B0
+     - top
+     - func
+     - FF
+     - 280.2
+     - 0.0
+     - 9.7
+     - 0.0
+   * - B0
+     - top
+     - shift
+     - SS
+     - 6,505.4
+     - 0.0
+     - 29.1
+     - 0.0
+   * - B0
+     - top
+     - shift
+     - TT
+     - 6,789.6
+     - 0.0
+     - 14.1
+     - 0.0
+   * - B0
+     - top
+     - shift
+     - FF
+     - 6,945.5
+     - 0.0
+     - 5.0
+     - 0.0
 
 Open items
 ----------
 
-The top's router reports 24 M5 spacing markers at three pins of every lane
-copy in run engine-full-4, where it lands a via on a pin beside the lane
-abstract's obstruction over the pin row. The lane's layout has no such shape,
-and the sign-off's routing and DRC checks on the merged GDS find none. The item
-stays listed as pending until a run clears it. The DRC deck of that run judged
-278 of its 1,386 windows.
+The sign-off command's frozen check stops when the start layout equals the
+final one, so it cannot judge the B0 layouts, which equal A0's. The B0
+configurations are open on that check, on the goal that takes its figures,
+and at the top on the lane's open verdict. The own checks of SRAM places and
+supply wires and of the cells changed, and the equivalence of each B0 netlist
+with its A0 netlist, stand in for it.
 
-The lane of run lane-full-7 keeps a third of the M6 tracks that its supply
-straps leave free, which is short of a third of all its M6 tracks. The next
-lane run raises the share.
-
-The B0 revision, the hand-off views and their timing summary come from the
-release runs. The chain files are not among the views that ``make handoff``
-writes.
+The constraints read the sign-off's helper procedures for the mean clock
+arrival at the registers, which the chip's timing setup must provide as well.
+The chain files are not among the views that ``make handoff`` writes.

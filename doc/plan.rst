@@ -404,8 +404,8 @@ accepted range.
    * - lane placed cells
      - about 22,000
      - 13,000
-     - 12,708
-     - lane-full-7
+     - 13,019
+     - lane-route-3
    * - top cells after synthesis
      - about 14,000
      -
@@ -419,13 +419,13 @@ accepted range.
    * - top placed cells
      -
      - about 59,000
-     - 59,299
-     - engine-full-4
+     - 55,745
+     - engine-route-1
    * - engine placed cells
      - about 190,000
      - about 161,000
-     - 160,963 (8 x 12,708 + 59,299)
-     - lane-full-7, engine-full-4
+     - 159,897 (8 x 13,019 + 55,745)
+     - lane-route-3, engine-route-1
 
 Placed cells are the standard cells of the routed layout, with the repeaters,
 clock buffers and hold buffers of the layout flow, and without taps, fill and
@@ -578,14 +578,14 @@ Lane routing and the M6 reservation
 
 The lane routes signals on M2 to M6 and reaches the cells' M1 pins by vias
 alone, because a router jog on M1 over a pin breaks the rule that the M1
-around a V0 cut be exactly as wide as the cut (run lane-full-4). Every third M6 track is blocked for the
-lane in the bands between the M6 supply strap pairs, stopping 0.192 um short of
-each pair, and the same track index repeats over the die so that the top's
-buses run straight across the lane. The six strap pairs, 1.184 um wide at a
-10.8 um pitch, leave 7 bands. In run lane-full-7 that reserves 309 of the
-1,088 M6 tracks (28.4%), a third of the tracks that the straps and their
-clearance leave free. The plan asks for a third of all the lane's M6 tracks,
-so the reservation rises to at least that share in the next lane run.
+around a V0 cut be exactly as wide as the cut (run lane-full-4). The M6 tracks
+whose index is 0 or 2 in every five are blocked for the lane in the bands
+between the M6 supply strap pairs, stopping 0.192 um short of each pair, and
+the same track indices repeat over the die so that the top's buses run straight
+across the lane. The six strap pairs, 1.184 um wide at a 10.8 um pitch, leave 7
+bands. In run lane-route-3 that reserves 373 of the 1,088 M6 tracks (34.3%),
+above the plan's third of all the lane's M6 tracks. Every third track in the
+bands, as in lane-full-7, gave 309 (28.4%).
 The lane's abstract leaves the reserved tracks open and obstructs each other M6
 track with a thin shape, so the top's wires on the reserved tracks need only
 the narrow spacing.
@@ -637,8 +637,8 @@ the spine's M4 and M6 tracks are left to its own cells, which gives 0.5 x
 over both rows counts as free, 712 tracks. At 80% use the spine needs (1,256 /
 0.8 - 712) / 18.23 = 47.09 um.
 
-Two figures of the built lane make that spine tight. The lane reserves 304 M6
-tracks, so both rows give 608. The ports also give more wires at that cut than
+Two figures of the built lane made that spine tight. The lane of lane-full-7
+reserved 309 M6 tracks, so both rows gave 618. The ports also give more wires at that cut than
 planned: 50 for each of lanes 3 and 7 (join type, command, write pulse, status
 word, busy, overflow, reset and scan data) and 37 shared ones (select, write
 data, ``scan_en``, ``test_mode``), 137 in all. With 1,313 wires on 1,469 tracks
@@ -784,7 +784,11 @@ file. At the top, each chain is stitched again once the clock tree is built,
 leaf by leaf of the tree, with the same flops and the same last flop. A hop
 between two leaves is a hold miss in shift mode of about the derated skew
 between them, and the first stitching by place left 5,597 hold buffers on scan
-hops (run engine-full-2), against 602 after (run engine-full-4).
+hops (run engine-full-2), against 602 after (run engine-full-4). Setup repair
+also padded hold with plain buffers on the first tree, before the tree and the
+chains were built again. Those buffers are now taken out before hold repair,
+and the top's hold buffers fell from 7.80% to 5.97% of its cell area (run
+engine-route-1).
 
 .. list-table::
    :header-rows: 1
@@ -865,15 +869,17 @@ readiness check runs on every routed A0 database.
 
 The B0 revision is an ECO on the routed A0 database of each level. The clock
 tree, SRAMs, pins, power grid, outline and RTL are frozen. At most 4% of each
-level's cells may be added, resized or moved, which is 508 cells of the lane
-(run lane-full-7) and 2,371 of the top (run engine-full-4), and setup WNS stays
+level's cells may be added, resized or moved, which is 520 cells of the lane
+(run lane-route-3) and 2,229 of the top (run engine-route-1), and setup WNS stays
 non-negative. One script per
 level makes the change, its netlist is proved equivalent to the A0 netlist, and
 it is signed off again on the B0 limits (10 ps hold uncertainty, 110 ps data
 transition) through a variant of each configuration with a ``[frozen]`` table.
 
 Both levels' flows repair to the 110 ps transition target and the hold
-margins above. The B0 scripts are not written yet.
+margins above, so the ECO of each level (``eco/``) found nothing to change on
+the layouts of lane-route-3 and engine-route-1, and the B0 layouts equal the A0
+layouts (runs lane-b0-1 and engine-b0-1).
 
 Differences from the first plan
 -------------------------------
@@ -926,8 +932,7 @@ Differences from the first plan
      - chip enables held low by ``test_mode``
    * - M6 reservation
      - a third of the lane's M6 tracks
-     - a third of those clear of the supply straps in run lane-full-7, to rise
-       to a third of all
+     - 373 of 1,088 (34.3%, run lane-route-3)
    * - spine
      - about 45 um
      - 75.048 um, since narrower spines overflowed at global route
