@@ -47,5 +47,14 @@ the lane routed first. Lines of ci-2:
 
 The machine was shared with other jobs, at a load average of about 13 on 15
 cores during ci-1 and 20 to 24 during ci-2, so each figure holds only for its
-own load. No copy of the shared lock stood beside any of the clones, so the
-sign-off's lock check was not applicable in these runs.
+own load. No locked copy stood beside any of the clones, so the sign-off's
+lock check was not applicable in these runs.
+
+Run ci-3 took commit f866d9f, with the B0 flow, the hand-off target and the
+own checks' self-test in the Makefile, the same way. It passed in 12 min 50 s,
+at a load average of about 25 from two sign-offs of the top beside it::
+
+   ci-function passed in 603 s
+   ci-lane-flow passed in 10 s
+   ci-early passed in 156 s
+   ci: 3 passed, 0 failed
