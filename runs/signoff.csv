@@ -5,19 +5,38 @@ smj_engine,bench_lane_records_per_kcycle,1000
 smj_engine,bench_lane_tuples_per_kcycle,996
 smj_engine,bench_workload_begin_ns,627
 smj_engine,bench_workload_end_ns,2849
-smj_engine,cell_area_um2,7941.33
+smj_engine,cell_area_um2,7722.76
 smj_engine,core_area_um2,133338
 smj_engine,die_area_um2,135150
-smj_engine,excepted_endpoints,10
+smj_engine,excepted_endpoints,12
 smj_engine,exceptions,9
-smj_engine,hold_slack_ns,0.007441
+smj_engine,hold_slack_ns,0.007178
 smj_engine,max_delays_ns,3.333
 smj_engine,period_ns,1.111
-smj_engine,power_mw,201.261
-smj_engine,setup_slack_ns,0.029848
-smj_engine,synth_cells,21991
-smj_engine,timed_endpoints,41377
-smj_engine,wire_length_um,1.20039e+06
+smj_engine,power_mw,201.174
+smj_engine,setup_slack_ns,0.053098
+smj_engine,synth_cells,22008
+smj_engine,timed_endpoints,41378
+smj_engine,wire_length_um,1.18041e+06
+smj_engine_b0,bench_engine_tuples_per_kcycle,2000
+smj_engine_b0,bench_lane_latency_cycles,10
+smj_engine_b0,bench_lane_records_per_kcycle,1000
+smj_engine_b0,bench_lane_tuples_per_kcycle,996
+smj_engine_b0,bench_workload_begin_ns,627
+smj_engine_b0,bench_workload_end_ns,2849
+smj_engine_b0,cell_area_um2,7722.76
+smj_engine_b0,core_area_um2,133338
+smj_engine_b0,die_area_um2,135150
+smj_engine_b0,excepted_endpoints,12
+smj_engine_b0,exceptions,9
+smj_engine_b0,hold_slack_ns,0.002178
+smj_engine_b0,max_delays_ns,3.333
+smj_engine_b0,period_ns,1.111
+smj_engine_b0,power_mw,201.174
+smj_engine_b0,setup_slack_ns,0.053098
+smj_engine_b0,synth_cells,22008
+smj_engine_b0,timed_endpoints,41378
+smj_engine_b0,wire_length_um,1.18041e+06
 smj_lane,bench_engine_tuples_per_kcycle,2000
 smj_lane,bench_lane_latency_cycles,10
 smj_lane,bench_lane_records_per_kcycle,1000
@@ -36,3 +55,21 @@ smj_lane,setup_slack_ns,0.097909
 smj_lane,synth_cells,8527
 smj_lane,timed_endpoints,14584
 smj_lane,wire_length_um,122170
+smj_lane_b0,bench_engine_tuples_per_kcycle,2000
+smj_lane_b0,bench_lane_latency_cycles,10
+smj_lane_b0,bench_lane_records_per_kcycle,1000
+smj_lane_b0,bench_lane_tuples_per_kcycle,996
+smj_lane_b0,bench_workload_begin_ns,627
+smj_lane_b0,bench_workload_end_ns,2849
+smj_lane_b0,cell_area_um2,2123.58
+smj_lane_b0,core_area_um2,8820.9
+smj_lane_b0,die_area_um2,9705.03
+smj_lane_b0,excepted_endpoints,0
+smj_lane_b0,exceptions,4
+smj_lane_b0,hold_slack_ns,0.00386
+smj_lane_b0,period_ns,1.111
+smj_lane_b0,power_mw,24.075
+smj_lane_b0,setup_slack_ns,0.097909
+smj_lane_b0,synth_cells,8527
+smj_lane_b0,timed_endpoints,14584
+smj_lane_b0,wire_length_um,122170
