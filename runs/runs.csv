@@ -19,5 +19,5 @@ lane-route-3,3e3afc3,smj_lane,final,93.9,0,10.1,0,,,13019,a0_closure_1.rst
 engine-route-1,3e3afc3,smj_engine,final,39.9,0,15.0,0,,7723,55745,a0_closure_1.rst
 lane-full-8,b73d76f,smj_lane,sign-off,97.9,0,8.9,0,0,2124,13019,signoff_clean_1.rst
 engine-full-5,b73d76f,smj_engine,sign-off,53.1,0,7.2,0,0,7723,55745,signoff_clean_1.rst
-lane-b0-1,b73d76f,smj_lane,"B0 sign-off, open",97.9,0,3.9,0,0,2124,13019,b0_eco_1.rst
-engine-b0-1,b73d76f,smj_engine,"B0 sign-off, open",53.1,0,2.2,0,0,7723,55745,b0_eco_1.rst
+lane-b0-1,b73d76f,smj_lane,"B0 sign-off, open",97.9,0,3.9,0,0,2124,13019,lane_b0_1.rst
+engine-b0-1,b73d76f,smj_engine,"B0 sign-off, open",53.1,0,2.2,0,0,7723,55745,engine_b0_1.rst
