@@ -58,8 +58,9 @@ therefore ended with the line ``smj_engine_b0: no verdict``. The same command
 same checkout on the same build, and its verdict is the one above. Two sign-offs
 of the top are the most that this machine holds at once.
 
-The B0 layouts equal the A0 layouts (``lane_b0_1.rst``, ``engine_b0_1.rst``), and the sign-off's
-frozen check stops on a start equal to the final layout. The B0 configurations
+The B0 layouts equal the A0 layouts (``lane_b0_1.rst`` and
+``engine_b0_1.rst``), and the sign-off's frozen check stops on a start equal to
+the final layout. The B0 configurations
 are open on that check and on the goal that takes its figures, and the B0 top on
 its lane's open verdict as well. These rows start with ``tool:`` in the pending
 list. The own checks frozen-layout and change-count stand in for the frozen
