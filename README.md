@@ -58,7 +58,7 @@ netlist stand in.
 | engine static IR drop, VDD and VSS | 2% | 1.27%, 1.26% | engine-full-5 | met |
 | engine DRC, LVS and routing | no marker beyond a stock block's | none in 278 of 1,386 windows, LVS clean, no router marker | engine-full-5 | met where judged |
 | engine hold buffers | under 8% of the top's cell area | 5.97% | signoff-clean-1 | met |
-| engine power on the workload | reported | 201.2 mW with the eight lanes | engine-full-5 | |
+| engine power on the workload | reported | 201.2 mW with the eight lanes | engine-full-5 | reported |
 | clock transition at every tree pin, SS, own check | 80 ps | 52.7 ps lane, 50.6 ps top | signoff-clean-1 | met |
 | core skew across the hierarchy | 100 ps | 59.2 ps SS, 38.3 ps FF | signoff-clean-1 | met |
 | flat timing across the hierarchy, A0 | slack at least 0 | +39.4 ps setup SS, +10.1 ps hold FF | signoff-clean-1 | met |
@@ -74,7 +74,7 @@ netlist stand in.
 | mutants | 85% and 70% | 30 of 30 and 20 of 20 lane, 29 of 30 and 20 of 20 top | lane-full-8, engine-full-5 | met |
 | lane size | 13,000 placed cells (planned) | 13,019 | lane-full-8 | as planned |
 | engine size | about 161,000 placed cells (planned) | 159,897, eight lanes and the top | lane-full-8, engine-full-5 | as planned |
-| CI wall time | about 20 minutes | 11 min 48 s | ci-2 | met |
+| CI wall time on a clean clone | about 20 minutes | 12 min 50 s | ci-3 | met |
 
 The outlines at the freeze are 139.32 by 69.66 um (9,705 um2) for the lane and
 624.132 by 216.540 um (135,150 um2) for the engine top, unchanged since
