@@ -270,6 +270,34 @@ No multicycle path, false path between registers or clock group is used.
 The lane's ``rst_n`` is a synchronous input from an engine register and has an
 ordinary budget.
 
+B0 revision
+-----------
+
+The B0 revision has a constraints file of its own for each mode and level,
+``constraints/*_b0.sdc``. Each reads its A0 file and then sets only the values
+that the B0 rules change, with the reason in a comment. The sign-off
+configurations ``signoff/smj_lane_b0.toml`` and ``signoff/smj_engine_b0.toml``
+and the B0 ECO read them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - A0
+     - B0
+   * - hold uncertainty of ``core_clk``, ``cfg_clk`` and ``scan_clk``
+     - 5
+     - 10
+   * - hold uncertainty between ``core_clk`` and ``cfg_clk``
+     - 30
+     - 35, the 25 of the ports' allowance on top of 10
+   * - data transition limit
+     - 150
+     - 110
+   * - clock path transition limit
+     - 80
+     - 80
+
 Checks
 ------
 
