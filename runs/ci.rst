@@ -58,3 +58,11 @@ at a load average of about 25 from two sign-offs of the top beside it::
    ci-lane-flow passed in 10 s
    ci-early passed in 156 s
    ci: 3 passed, 0 failed
+
+Run ci-4 took commit e4d9a95 the same way and passed in 18 min 44 s, beside
+the two release runs of the top at a load average of about 20::
+
+   ci-function passed in 915 s
+   ci-lane-flow passed in 12 s
+   ci-early passed in 196 s
+   ci: 3 passed, 0 failed
