@@ -21,3 +21,7 @@ lane-full-8,b73d76f,smj_lane,sign-off,97.9,0,8.9,0,0,2124,13019,signoff_clean_1.
 engine-full-5,b73d76f,smj_engine,sign-off,53.1,0,7.2,0,0,7723,55745,signoff_clean_1.rst
 lane-b0-1,b73d76f,smj_lane,"B0 sign-off, open",97.9,0,3.9,0,0,2124,13019,lane_b0_1.rst
 engine-b0-1,b73d76f,smj_engine,"B0 sign-off, open",53.1,0,2.2,0,0,7723,55745,engine_b0_1.rst
+lane-release-1,e4d9a95,smj_lane,release,97.9,0,8.9,0,0,2124,13019,release_1.rst
+engine-release-1,e4d9a95,smj_engine,release,53.1,0,7.2,0,0,7723,55745,release_1.rst
+lane-b0-release-1,e4d9a95,smj_lane,"B0 release, failed",97.9,0,3.9,0,0,2124,13019,release_1.rst
+engine-b0-release-1,e4d9a95,smj_engine,"B0 release, failed",53.1,0,2.2,0,0,7723,55745,release_1.rst

@@ -81,10 +81,11 @@ The outlines at the freeze are 139.32 by 69.66 um (9,705 um2) for the lane and
 engine-full-2, and both meet the locked outline goals. After the freeze an RTL
 change needs a reason from a report, a review or a failing test.
 
-The lane's release run (`signoff run --release`, run lane-release-1) gave
-SIGNOFF PASS with 29 checks, and its B0 release run SIGNOFF FAIL on the frozen
-and goals items, since a release admits nothing open. The release runs of the
-top were still running at this commit, so release 1.0 is not marked yet.
+Release 1.0 is A0 of both levels at commit e4d9a95. `signoff run --release`
+gave SIGNOFF PASS for the lane (lane-release-1, 29 checks) and the engine top
+(engine-release-1, 30 checks). B0 is not signed off at either level. Its
+release runs gave SIGNOFF FAIL on the items that the pending list holds for it
+(`runs/release_1.rst`).
 
 The surviving mutant of the top removes the reset of the emitter's output
 registers, which the lane's synchronized reset of at least 8 cycles clears
