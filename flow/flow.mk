@@ -73,7 +73,12 @@ $(LANE_DIR)/7_final.gds: $(LANE_DIR)/stamps/gds.sum
 $(LANE_DIR)/equivalence/verdict.txt: $(LANE_DIR)/stamps/equivalence.sum
 	$(lane_equivalence)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-equivalence lane-floorplan-check FORCE
+# The routed lane's picture for the run records shows the SRAMs, the pin edge and the kept M6 tracks apart.
+$(LANE_DIR)/7_final_overview.png: $(LANE_DIR)/7_final.def flow/lane_route_picture.py
+	LANE_BUILD_DIR=$(LANE_DIR) LANE_PICTURE_FILE=$@ klayout -zz -r flow/lane_route_picture.py \
+	  > $(LANE_DIR)/logs/7_overview.log 2>&1 || { tail -20 $(LANE_DIR)/logs/7_overview.log; exit 1; }
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-final lane-equivalence lane-floorplan-check lane-picture FORCE
 lane-synth: $(LANE_DIR)/1_synth.odb
 lane-floorplan: $(LANE_DIR)/3_pdn.odb
 lane-place: $(LANE_DIR)/4_place.odb
@@ -81,6 +86,7 @@ lane-cts: $(LANE_DIR)/5_cts.odb
 lane-route: $(LANE_DIR)/6_route.odb
 lane-final: $(LANE_DIR)/7_final.gds
 lane-equivalence: $(LANE_DIR)/equivalence/verdict.txt
+lane-picture: $(LANE_DIR)/7_final_overview.png
 
 lane-floorplan-check: $(LANE_DIR)/4_place.odb
 	$(call lane_layout,check_floorplan,4_check)

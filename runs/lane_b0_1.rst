@@ -12,6 +12,13 @@ netlist and GDS are byte for byte those of A0.
 
 .. image:: pictures/lane_route_3.png
 
+The picture is the routed lane of lane-route-3 as built in signoff-clean-1. It
+shows the SRAMs in blue, the standard-cell area in pale green, the pins
+on M3 in red and on M5 in orange along the north edge, the M6 tracks kept for
+the top in teal, the lane's own M6 wires in purple and the M6 supply straps in
+grey. The panel below magnifies the north-east corner three times, since the
+full view blends the reserved tracks into a teal tint.
+
 No cell is marked, since the ECO changed none. The lane's flow already repairs
 to 110 ps less a margin and to 10 ps of hold slack under the A0 constraints,
 whose hold uncertainty is 5 ps. Report lines of the ECO::
