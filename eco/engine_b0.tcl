@@ -93,7 +93,7 @@ for {set round 1} {$round <= 2} {incr round} {
 
   # parasitics
   # The kit has one set of extraction rules, so both corners' files hold the same parasitics.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   foreach corner {SS FF} {
     write_spef $build_dir/7_final_$corner.spef
   }

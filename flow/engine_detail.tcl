@@ -22,7 +22,7 @@ if {$violations > 0} {
   set violations [route_in_detail]
 }
 puts "Detailed route: $violations violations"
-time_extracted {*}$extract_options
+time_extracted
 report_engine_timing "Detailed route"
 
 # hold on extracted wires
@@ -39,7 +39,7 @@ if {$missed > 0} {
   global_route -end_incremental
   set added [expr {[llength [get_cells *]] - $before}]
   puts "Hold on extracted wires: [route_in_detail] violations"
-  time_extracted {*}$extract_options
+  time_extracted
   report_engine_timing "Hold on extracted wires"
   puts "Hold on extracted wires: $added hold buffers for $missed ends"
 }
@@ -71,7 +71,7 @@ if {[dict size $stronger] > 0} {
   legalize
   global_route -end_incremental
   puts "Transitions: [route_in_detail] violations"
-  time_extracted {*}$extract_options
+  time_extracted
   report_engine_timing "Transitions"
   puts "Transitions: [dict size $stronger] drivers made stronger"
 }
@@ -99,7 +99,7 @@ write_db $build_dir/6_route.odb
 write_def $build_dir/6_route.def
 
 # timing on extracted wires
-time_extracted {*}$extract_options
+time_extracted
 tee -file $reports/detail_unconstrained.txt {check_setup -unconstrained_endpoints -verbose}
 foreach corner {ss ff} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/detail_setup_$corner.txt

@@ -13,7 +13,7 @@ write_verilog -include_pwr_gnd $build_dir/7_final_power.v
 
 # parasitics
 # The kit has one set of extraction rules, so both corners' files hold the same parasitics. Each corner reads its own.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$extract_options
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 foreach corner {ss ff} {
   set spef $build_dir/7_final_[string toupper $corner].spef
   write_spef $spef

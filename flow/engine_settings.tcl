@@ -157,8 +157,6 @@ set route_seed 1
 # Sign-off holds clock pins to 60 ps at the typical corner, which the routed tree reads about 4% under the slow one.
 # After the last hold repair, the driver of each clock pin over this limit at the slow corner takes the next size up.
 set clock_pin_transition 57
-# The router's own extraction options come from the make include.
-set extract_options [expr {[info exists ::env(ENGINE_EXTRACT_OPTIONS)] ? $::env(ENGINE_EXTRACT_OPTIONS) : ""}]
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 set_thread_count $thread_count
