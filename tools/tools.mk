@@ -71,14 +71,12 @@ ENGINE_REPAIR_OPTIONS = -case_ports
 ENGINE_CLOCK_TREE_OPTIONS = -useful_skew 0 -max_skew 75
 ENGINE_HOLD_OPTIONS = -hold_missed_only
 ENGINE_HOOKS = tools/engine_hooks.tcl
-# Extraction keeps its parasitics where the routed top still has shorts, so that its timing can be read.
-ENGINE_EXTRACT_OPTIONS = -allow_connection_faults
 
 # $(1) is the script under flow/, $(2) the log's name.
 define engine_layout
 	@mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports
 	ENGINE_PLACEMENT_OPTIONS="$(ENGINE_PLACEMENT_OPTIONS)" ENGINE_REPAIR_OPTIONS="$(ENGINE_REPAIR_OPTIONS)" \
 	  ENGINE_CLOCK_TREE_OPTIONS="$(ENGINE_CLOCK_TREE_OPTIONS)" ENGINE_HOLD_OPTIONS="$(ENGINE_HOLD_OPTIONS)" \
-	  ENGINE_HOOKS=$(ENGINE_HOOKS) ENGINE_EXTRACT_OPTIONS="$(ENGINE_EXTRACT_OPTIONS)" laypnr -threads $(ENGINE_THREADS) -no_init -exit flow/$(1).tcl > $(ENGINE_DIR)/logs/$(2).log 2>&1 \
+	  ENGINE_HOOKS=$(ENGINE_HOOKS) laypnr -threads $(ENGINE_THREADS) -no_init -exit flow/$(1).tcl > $(ENGINE_DIR)/logs/$(2).log 2>&1 \
 	  || { tail -30 $(ENGINE_DIR)/logs/$(2).log; exit 1; }
 endef
