@@ -17,6 +17,7 @@ include checks/breakdown.mk
 include checks/b0.mk
 include tests/cases/frozen_layout.mk
 include tests/cases/cases.mk
+include tests/cases/engine_floorplan.mk
 include flow/handoff.mk
 include tools/eco.mk
 

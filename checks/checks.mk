@@ -72,6 +72,23 @@ clock-slew-engine:
 	  CHECK_PARASITICS="$(call checks_parasitics,smj_engine,SS TT FF,$(CHECKS_ENGINE_SPEF))" \
 	  CHECK_MODES="$(CHECKS_ENGINE_MODES)")
 
+# engine floorplan
+# The top is judged as its placement leaves it, against the plan's outline, spine, channels and pin sides. The width
+# and the limits are release 2.0's, from "Release 2.0: the top's area" of the engine architecture, and the spine's
+# limit is set again once the spine is sized.
+ENGINE_FLOORPLAN_LAYOUT ?= build/engine/4_place.def
+ENGINE_FLOORPLAN_LANE_LEF ?= $(CHECKS_LANE_VIEWS)/smj_lane.lef
+ENGINE_DIE_WIDTH_UM ?= 624.132
+ENGINE_DIE_AREA_MAX_UM2 ?= 121600
+ENGINE_SPINE_MAX_UM ?= 53.3
+
+engine-floorplan-check:
+	$(call run_check,engine_floorplan,engine,$(CHECKS_OPENROAD),CHECK_LAYOUT=$(ENGINE_FLOORPLAN_LAYOUT) \
+	  CHECK_LEFS=$(ENGINE_FLOORPLAN_LANE_LEF) CHECK_DIE_WIDTH_UM=$(ENGINE_DIE_WIDTH_UM) \
+	  CHECK_DIE_AREA_MAX_UM2=$(ENGINE_DIE_AREA_MAX_UM2) CHECK_SPINE_MAX_UM=$(ENGINE_SPINE_MAX_UM))
+
+.PHONY: engine-floorplan-check
+
 # flat timing and core skew across the hierarchy, on the final netlists
 checks_flat = CHECK_TOP=smj_engine CHECK_NETLISTS="$(CHECKS_ENGINE_NETLIST) $(CHECKS_LANE_NETLIST)" \
   CHECK_PARASITICS="$(call checks_parasitics,smj_engine,SS FF,$(CHECKS_ENGINE_SPEF)) \

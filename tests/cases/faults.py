@@ -9,6 +9,10 @@ HOLD_BUFFER = re.compile(r'^hold\d+$')
 HOLD_CELL = re.compile(r'^HB\dxp67_ASAP7_75t_(L|SL)$')
 OTHER_CELL = re.compile(r'^(FILLER|DECAP|TAPCELL|fakeram)')
 CONNECTION = re.compile(r'\(\s*(\S+)\s+(\S+)\s*\)')
+POINT = r'\(\s*(-?\d+)\s+(-?\d+)\s*\)'
+PLACEMENT = re.compile(r'\+\s+(?:PLACED|FIXED|COVER)\s+' + POINT + r'\s*(\w+)')
+RECTANGLE = re.compile(r'\+\s+LAYER\s+\S+\s+' + POINT + r'\s*' + POINT)
+ROW_HEIGHT_UM = 0.27
 
 
 class FaultError(Exception):
@@ -38,6 +42,65 @@ def def_components(lines):
 
 def def_swap(lines, index, cell):
     lines[index] = re.sub(r'^(\s*-\s+\S+\s+)\S+', lambda match: match.group(1) + cell, lines[index], count=1)
+
+
+def def_units(lines):
+    match = next((re.match(r'^UNITS DISTANCE MICRONS (\d+)', line) for line in lines if line.startswith('UNITS ')), None)
+    if match is None:
+        raise FaultError('the DEF has no distance units')
+    return int(match.group(1))
+
+
+def def_die(lines):
+    for index, line in enumerate(lines):
+        if line.startswith('DIEAREA '):
+            points = re.findall(POINT, line)
+            if len(points) != 2:
+                raise FaultError('the DEF die is not a rectangle of two points')
+            (left, bottom), (right, top) = points
+            return index, (int(left), int(bottom), int(right), int(top))
+    raise FaultError('the DEF has no DIEAREA')
+
+
+# Each port of a pin is its shapes and the placement that follows them, and a pin's shapes are boxes about its
+# placement. Only unturned pins are moved, so that a shape's box is the placement plus its offsets.
+def def_pins(lines):
+    begin = next((index for index, line in enumerate(lines) if line.startswith('PINS ')), None)
+    if begin is None:
+        raise FaultError('the DEF has no PINS section')
+    pins = {}
+    name = None
+    shapes = []
+    for index in range(begin + 1, len(lines)):
+        line = lines[index]
+        if line.startswith('END PINS'):
+            return pins
+        match = re.match(r'^\s*-\s+(\S+)\s', line)
+        if match:
+            name = plain(match.group(1))
+            pins[name] = []
+            shapes = []
+        for rectangle in RECTANGLE.findall(line):
+            shapes.append(tuple(int(value) for value in rectangle))
+        placement = PLACEMENT.search(line)
+        if placement and name is not None:
+            x, y, orientation = int(placement.group(1)), int(placement.group(2)), placement.group(3)
+            pins[name].append({'index': index, 'x': x, 'y': y, 'orientation': orientation, 'shapes': shapes})
+            shapes = []
+    raise FaultError('the DEF has no end of PINS')
+
+
+def pin_box(port):
+    if port['orientation'] != 'N' or not port['shapes']:
+        raise FaultError(f'a port at ({port["x"]}, {port["y"]}) is turned {port["orientation"]} or has no shapes')
+    return (min(shape[0] for shape in port['shapes']) + port['x'], min(shape[1] for shape in port['shapes']) + port['y'],
+            max(shape[2] for shape in port['shapes']) + port['x'], max(shape[3] for shape in port['shapes']) + port['y'])
+
+
+def def_move_pin(lines, port, x, y):
+    line = lines[port['index']]
+    match = PLACEMENT.search(line)
+    lines[port['index']] = line[:match.start(1)] + f'{x} {y}' + line[match.end(2):]
 
 
 def def_nets(lines):
@@ -193,6 +256,68 @@ def reset_cut(arguments):
     return 0
 
 
+def lane_east(arguments):
+    lines = Path(arguments.layout).read_text().splitlines(keepends=True)
+    units = def_units(lines)
+    components = def_components(lines)
+    if arguments.lane not in components:
+        raise FaultError(f'the DEF has no lane {arguments.lane}')
+    index, cell = components[arguments.lane]
+    match = re.search(r'\+\s+(?:PLACED|FIXED|FIRM)\s+' + POINT, lines[index])
+    if match is None:
+        raise FaultError(f'{arguments.lane} is not placed')
+    distance = round(arguments.distance * units)
+    x = int(match.group(1))
+    lines[index] = lines[index][:match.start(1)] + str(x + distance) + lines[index][match.end(1):]
+    Path(arguments.output).write_text(''.join(lines))
+    print(f'fault: {arguments.lane} ({cell}) moved {distance / units:.3f} um east, from x {x / units:.3f} to '
+          f'{(x + distance) / units:.3f} um')
+    return 0
+
+
+def pin_west(arguments):
+    lines = Path(arguments.layout).read_text().splitlines(keepends=True)
+    units = def_units(lines)
+    _, (left, _, _, _) = def_die(lines)
+    ports = def_pins(lines).get(arguments.pin)
+    if not ports or len(ports) != 1:
+        raise FaultError(f'the DEF has no placed pin {arguments.pin} of one port')
+    port = ports[0]
+    box = pin_box(port)
+    x = port['x'] - (box[0] - left)
+    def_move_pin(lines, port, x, port['y'])
+    Path(arguments.output).write_text(''.join(lines))
+    print(f'fault: {arguments.pin} moved from ({port["x"] / units:.3f}, {port["y"] / units:.3f}) to the west edge at '
+          f'({x / units:.3f}, {port["y"] / units:.3f}) um')
+    return 0
+
+
+# The pins on the north edge rise with it, so that the area alone is wrong.
+def die_taller(arguments):
+    lines = Path(arguments.layout).read_text().splitlines(keepends=True)
+    units = def_units(lines)
+    index, (left, bottom, right, top) = def_die(lines)
+    width = (right - left) / units
+    height = (top - bottom) / units
+    if width * height > arguments.area_limit:
+        raise FaultError(f'the die is already {width * height:.1f} um2, over the limit of {arguments.area_limit} um2, '
+                         f'so a taller die shows nothing')
+    rows = math.floor((arguments.area_limit / width - height) / ROW_HEIGHT_UM) + 1
+    growth = round(rows * ROW_HEIGHT_UM * units)
+    lines[index] = f'DIEAREA ( {left} {bottom} ) ( {right} {top + growth} ) ;\n'
+    moved = 0
+    for ports in def_pins(lines).values():
+        for port in ports:
+            if port['shapes'] and pin_box(port)[3] == top:
+                def_move_pin(lines, port, port['x'], port['y'] + growth)
+                moved += 1
+    Path(arguments.output).write_text(''.join(lines))
+    new_height = (top + growth - bottom) / units
+    print(f'fault: die {growth / units:.3f} um taller, {width:.3f} x {new_height:.3f} um, {width * new_height:.1f} um2 '
+          f'against {arguments.area_limit} um2, with {moved} north pins moved up')
+    return 0
+
+
 def net_reference(net):
     return net if re.match(r'^[A-Za-z_][\w$]*(\[\d+\])?$', net) else f'\\{net} '
 
@@ -219,9 +344,23 @@ def main():
     command.add_argument('--top', default='smj_lane')
     command.add_argument('--register', required=True)
     command.add_argument('--output', required=True)
+    command = commands.add_parser('lane-east')
+    command.add_argument('--layout', required=True)
+    command.add_argument('--lane', required=True)
+    command.add_argument('--distance', type=float, required=True)
+    command.add_argument('--output', required=True)
+    command = commands.add_parser('pin-west')
+    command.add_argument('--layout', required=True)
+    command.add_argument('--pin', required=True)
+    command.add_argument('--output', required=True)
+    command = commands.add_parser('die-taller')
+    command.add_argument('--layout', required=True)
+    command.add_argument('--area-limit', type=float, required=True)
+    command.add_argument('--output', required=True)
     arguments = parser.parse_args()
 
-    action = {'slvt': slvt, 'clock-driver': clock_driver, 'plain-hold': plain_hold, 'reset-cut': reset_cut}
+    action = {'slvt': slvt, 'clock-driver': clock_driver, 'plain-hold': plain_hold, 'reset-cut': reset_cut,
+              'lane-east': lane_east, 'pin-west': pin_west, 'die-taller': die_taller}
     try:
         return action[arguments.command](arguments)
     except (FaultError, OSError) as error:
