@@ -14,6 +14,11 @@ HANDOFF_B0_ENGINE ?= build/engine_b0
 HANDOFF_B0_LANE_VIEWS ?= build/engine_b0/lane_views
 HANDOFF_B0_CONSTRAINTS ?= constraints
 
+# The summary compares each handed-off slack with the sign-off's report of the same revision and level.
+HANDOFF_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
+HANDOFF_SIGNOFF_RUN ?= the sign-off in $(HANDOFF_SIGNOFF_DIR)
+HANDOFF_LIBERTY_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
 # The timing summary names the runs that made each revision's layouts.
 HANDOFF_A0_RUN ?= the layouts in $(HANDOFF_A0_LANE) and $(HANDOFF_A0_ENGINE)
 HANDOFF_B0_RUN ?= the layouts in $(HANDOFF_B0_LANE) and $(HANDOFF_B0_ENGINE)
@@ -63,17 +68,31 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.spef: $(handoff_layout_$(1)_$(2))/7_final.gds
 	@mkdir -p $$(@D)
 	cp $(handoff_layout_$(1)_$(2))/7_final_$$*.spef $$@
 
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_func.sdc: $(call handoff_sdc,a0,$(2),func) $(call handoff_sdc,$(1),$(2),func)
-	@mkdir -p $$(@D)
-	$(if $(filter b0,$(1)),$(handoff_b0_sdc),cp $$< $$@)
-
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_shift.sdc: $(call handoff_sdc,a0,$(2),shift) $(call handoff_sdc,$(1),$(2),shift)
-	@mkdir -p $$(@D)
-	$(if $(filter b0,$(1)),$(handoff_b0_sdc),cp $$< $$@)
 endef
 
-# A B0 file sources its A0 file beside it, so the hand-off copy holds the A0 file followed by the B0 lines.
-handoff_b0_sdc = { cat $$<; grep -v -E '^source .*smj_[a-z_]*\.sdc' $$(word 2,$$^); } > $$@
+# resolved constraints
+# Each handed-off SDC is the project's file as read in one session of the final layout at SS, TT and FF with
+# propagated clocks, written out with every port budget counted from a named register. The log names each clock's
+# reference register with its arrival against the mean at each corner. $(1) is the revision, $(2) the level and
+# $(3) the mode.
+define handoff_resolved
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(call handoff_sdc,a0,$(2),$(3)) $(call handoff_sdc,$(1),$(2),$(3)) \
+  $(HANDOFF_DIR)/$(1)/$(2)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)/$(2)_SS.spef $(HANDOFF_DIR)/$(1)/$(2)/$(2)_FF.spef \
+  $(if $(filter smj_engine,$(2)),$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane.lef \
+  $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane_$(corner).lib)) \
+  flow/handoff_sdc.tcl checks/common.tcl
+	@mkdir -p $(HANDOFF_WORK)/$(1)/logs $(HANDOFF_WORK)/$(1)/references
+	@rm -f $$@
+	@HANDOFF_CONSTRAINTS=$(call handoff_sdc,$(1),$(2),$(3)) HANDOFF_RESOLVED=$$@ \
+	  HANDOFF_REFERENCES=$(HANDOFF_WORK)/$(1)/references/$(2)_$(3).csv CHECK_TOP=$(2) \
+	  CHECK_NETLISTS=$(HANDOFF_DIR)/$(1)/$(2)/$(2).v \
+	  $(if $(filter smj_engine,$(2)),CHECK_LEFS=$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane.lef \
+	  CHECK_LIBERTY=$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane_CORNER.lib) \
+	  CHECK_PARASITICS="$(foreach corner,$(handoff_corners),$(corner) $(2) \
+	  $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(call handoff_spef_corner,$(corner)).spef)" \
+	  $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/logs/sdc_$(2)_$(3).log 2>&1; \
+	  status=$$$$?; tail -n 1 $(HANDOFF_WORK)/$(1)/logs/sdc_$(2)_$(3).log; test $$$$status -eq 0 && test -s $$@
+endef
 
 # The lane's abstract and timing models are the views that its revision of the top was built with.
 define handoff_lane_views
@@ -111,41 +130,67 @@ $(HANDOFF_DIR)/$(1)/smj_engine/smj_engine.lef: $(HANDOFF_DIR)/$(1)/smj_engine/sm
 endef
 
 # timing
-# Each session times one level in one mode at one corner from the handed-off netlist, SPEF and constraints, the top
-# with the lane's timing model. $(1) is the revision, $(2) the level, $(3) the mode and $(4) the corner.
+# Each session times one level in one mode at one corner with the handed-off session script, from the handed-off
+# files and the kit's libraries alone. It starts in an empty folder of its own outside the repository, which is
+# removed after it. $(1) is the revision, $(2) the level, $(3) the mode and $(4) the corner.
 define handoff_session
-$(HANDOFF_WORK)/$(1)/timing/$(2)_$(3)_$(4).csv: $(HANDOFF_DIR)/$(1)/$(2)/$(2).v \
+$(HANDOFF_WORK)/$(1)/timing/$(2)_$(3)_$(4).csv: $(HANDOFF_DIR)/timing_session.tcl $(HANDOFF_DIR)/$(1)/$(2)/$(2).v \
   $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(call handoff_spef_corner,$(4)).spef $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc \
-  $(if $(filter smj_engine,$(2)),$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane_$(4).lib) flow/handoff_timing.tcl checks/common.tcl
-	@mkdir -p $(HANDOFF_WORK)/$(1)/logs
+  $(if $(filter smj_engine,$(2)),$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane_$(4).lib)
+	@mkdir -p $(HANDOFF_WORK)/$(1)/logs $$(@D)
 	@rm -f $$@
-	@CHECK_SESSION="$(3) $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc $(4)" CHECK_TOP=$(2) \
-	  CHECK_NETLISTS=$(HANDOFF_DIR)/$(1)/$(2)/$(2).v \
-	  $(if $(filter smj_engine,$(2)),CHECK_LIBERTY=$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane_CORNER.lib) \
-	  CHECK_PARASITICS="$(4) $(2) $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(call handoff_spef_corner,$(4)).spef" \
-	  HANDOFF_REVISION=$(1) HANDOFF_FIGURES=$$@ \
-	  $(HANDOFF_STA) flow/handoff_timing.tcl > $(HANDOFF_WORK)/$(1)/logs/timing_$(2)_$(3)_$(4).log 2>&1; \
-	  status=$$$$?; tail -n 1 $(HANDOFF_WORK)/$(1)/logs/timing_$(2)_$(3)_$(4).log; test $$$$status -eq 0 && test -s $$@
+	@folder=$$$$(mktemp -d); cd $$$$folder && HANDOFF_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) \
+	  HANDOFF_REVISION=$(1) HANDOFF_LEVEL=$(2) HANDOFF_MODE=$(3) HANDOFF_CORNER=$(4) HANDOFF_FIGURES=$$(abspath $$@) \
+	  $(HANDOFF_STA) $(abspath $(HANDOFF_DIR))/timing_session.tcl \
+	  > $(abspath $(HANDOFF_WORK))/$(1)/logs/timing_$(2)_$(3)_$(4).log 2>&1; \
+	  status=$$$$?; cd $(CURDIR); rm -rf $$$$folder; tail -n 1 $(HANDOFF_WORK)/$(1)/logs/timing_$(2)_$(3)_$(4).log; \
+	  test $$$$status -eq 0 && test -s $$@
 endef
+
+$(HANDOFF_DIR)/timing_session.tcl: flow/handoff_session.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# One session on any hand-off folder, for instance a case's.
+HANDOFF_SESSION_DIR ?= $(HANDOFF_DIR)
+HANDOFF_SESSION ?= a0 smj_lane func SS
+
+handoff-session:
+	@folder=$$(mktemp -d); cd $$folder && HANDOFF_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) \
+	  HANDOFF_REVISION=$(word 1,$(HANDOFF_SESSION)) HANDOFF_LEVEL=$(word 2,$(HANDOFF_SESSION)) \
+	  HANDOFF_MODE=$(word 3,$(HANDOFF_SESSION)) HANDOFF_CORNER=$(word 4,$(HANDOFF_SESSION)) \
+	  $(HANDOFF_STA) $(abspath $(HANDOFF_SESSION_DIR))/timing_session.tcl; status=$$?; cd $(CURDIR); rm -rf $$folder; \
+	  exit $$status
 
 $(foreach revision,$(handoff_revisions),$(foreach level,$(handoff_levels),\
   $(eval $(call handoff_copies,$(revision),$(level)))))
+$(foreach revision,$(handoff_revisions),$(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),\
+  $(eval $(call handoff_resolved,$(revision),$(level),$(mode))))))
 $(foreach revision,$(handoff_revisions),$(eval $(call handoff_lane_views,$(revision))))
 $(foreach revision,$(handoff_revisions),$(eval $(call handoff_engine_views,$(revision))))
 $(foreach revision,$(handoff_revisions),$(foreach level,$(handoff_levels),$(foreach mode,$(handoff_modes),\
   $(foreach corner,$(handoff_corners),$(eval $(call handoff_session,$(revision),$(level),$(mode),$(corner)))))))
 
 # summary
-$(HANDOFF_DIR)/timing_summary.csv: $(handoff_sessions) flow/handoff_summary.tcl
+# A missing sign-off report or figure fails the summary.
+handoff_signoff_name = $(2)$(if $(filter b0,$(1)),_b0)
+handoff_signoff_reports = $(foreach revision,$(handoff_revisions),$(foreach level,$(handoff_levels),\
+  $(revision) $(level) $(HANDOFF_SIGNOFF_DIR)/$(call handoff_signoff_name,$(revision),$(level))/report.json))
+
+$(HANDOFF_DIR)/timing_summary.csv: $(handoff_sessions) flow/handoff_summary.tcl \
+  $(wildcard $(filter %.json,$(handoff_signoff_reports)))
+	@cat $(HANDOFF_WORK)/*/references/*.csv | awk 'NR == 1 || !/^constraints,/' > $(HANDOFF_WORK)/references.csv
 	HANDOFF_SESSIONS="$(handoff_sessions)" HANDOFF_SUMMARY=$(HANDOFF_DIR)/timing_summary \
 	  HANDOFF_RUNS="$(foreach revision,$(handoff_revisions),$(revision) {$(handoff_run_$(revision))})" \
+	  HANDOFF_SIGNOFF_REPORTS="$(handoff_signoff_reports)" HANDOFF_SIGNOFF_RUN="$(HANDOFF_SIGNOFF_RUN)" \
 	  $(HANDOFF_STA) flow/handoff_summary.tcl
 
 $(HANDOFF_DIR)/timing_summary.rst: $(HANDOFF_DIR)/timing_summary.csv
 	@test -s $@
 
 # The manifest lists every handed-off file from the hand-off folder, with its size in bytes and its SHA-256.
-handoff_files = $(handoff_views) $(HANDOFF_DIR)/timing_summary.csv $(HANDOFF_DIR)/timing_summary.rst
+handoff_files = $(handoff_views) $(HANDOFF_DIR)/timing_session.tcl $(HANDOFF_DIR)/timing_summary.csv \
+  $(HANDOFF_DIR)/timing_summary.rst
 
 $(HANDOFF_DIR)/manifest.txt: $(handoff_files)
 	cd $(HANDOFF_DIR) && { echo "file size sha256"; for file in $(patsubst $(HANDOFF_DIR)/%,%,$(handoff_files)); do \
@@ -153,4 +198,4 @@ $(HANDOFF_DIR)/manifest.txt: $(handoff_files)
 	done; } > manifest.txt.new
 	mv $(HANDOFF_DIR)/manifest.txt.new $@
 
-.PHONY: handoff
+.PHONY: handoff handoff-session

@@ -98,6 +98,26 @@ own-checks-selftest-four-state:
 	  --register '$(CASES_FOUR_STATE_REGISTER)' --output $(CASES_DIR)/four_state/smj_lane.v)
 	$(call run_case,four_state,four-state-lane,CHECKS_LANE_SYNTH=$(CASES_DIR)/four_state/smj_lane.v)
 
+# hand-off timing session
+# A copy of the A0 lane's hand-off whose func constraints are tests/cases/handoff_session/smj_lane_func.sdc, a file
+# that sources another which the hand-off does not hold. The case needs a built hand-off in HANDOFF_DIR and is left
+# out of own-checks-selftest for that reason.
+cases_handoff_session = $(CASES_DIR)/handoff_session/handoff
+cases_handoff_session_lane = $(cases_handoff_session)/a0/smj_lane
+cases_expected_handoff_session = ^timing_session a0 smj_lane func SS: FAIL, smj_lane_func.sdc: .*read file "port_budgets.tcl"
+cases_handoff_session_fault = { mkdir -p $(cases_handoff_session_lane) \
+  && cp $(HANDOFF_DIR)/timing_session.tcl $(cases_handoff_session) \
+  && cp $(HANDOFF_DIR)/a0/smj_lane/smj_lane.v $(HANDOFF_DIR)/a0/smj_lane/smj_lane_SS.spef $(cases_handoff_session_lane) \
+  && cp tests/cases/handoff_session/smj_lane_func.sdc $(cases_handoff_session_lane) \
+  && echo 'fault: smj_lane_func.sdc of A0 sources port_budgets.tcl, which the hand-off does not hold'; }
+
+own-checks-selftest-handoff-session:
+	$(call make_case,handoff_session,$(cases_handoff_session_fault))
+	$(call run_case,handoff_session,handoff-session,HANDOFF_SESSION_DIR=$(cases_handoff_session) \
+	  HANDOFF_SESSION="a0 smj_lane func SS")
+
+.PHONY: own-checks-selftest-handoff-session
+
 CASES_TARGETS = own-checks-selftest-slvt-share own-checks-selftest-hold-buffers own-checks-selftest-clock-slew \
   own-checks-selftest-b0-readiness own-checks-selftest-core-skew own-checks-selftest-flat-timing \
   own-checks-selftest-four-state
