@@ -90,7 +90,9 @@ from the sign-off helper ``/opt/signoff/sdc.tcl``. The helper needs the clocks,
 case analysis, drivers and loads, so the budgets follow them in each file.
 Before the clock tree is built it returns the clock alone, and the flow reads
 the file again after clock tree synthesis so that the budgets count from the
-register nearest the mean arrival.
+register nearest the mean arrival. The hand-off holds these files resolved,
+with each budget counted from a named register and the helper left out, as
+the integration notes describe in section Hand-off views.
 
 .. list-table:: Engine, func mode
    :header-rows: 1

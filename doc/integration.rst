@@ -496,10 +496,9 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions and both levels into
-``build/handoff/``, with a timing summary and a manifest of every file with its
-size and SHA-256 (43 files in run handoff-1). Nothing that it writes is
-committed. Each B0 SDC is handed over with its A0 file's lines ahead of the B0
-lines, since the B0 file reads the A0 file beside it.
+``build/handoff/``, with the timing session script, a timing summary and a
+manifest of every file with its size and SHA-256 (43 files in run handoff-3).
+Nothing that it writes is committed.
 
 .. list-table::
    :header-rows: 1
@@ -527,7 +526,10 @@ lines, since the B0 file reads the A0 file beside it.
        so TT is timed with the SS file
    * - SDC
      - func, shift
-     - the level's constraints of its revision
+     - the level's constraints of its revision, resolved
+   * - ``timing_session.tcl``
+     -
+     - the OpenSTA session that made the timing summary
 
 Every stream, result and AXI4-Lite port is registered in the top, so no arc of
 those ports in the engine's Liberty passes through a lane or an SRAM. The scan
@@ -537,217 +539,155 @@ derate, so their slack at every corner is an estimate. Timing models are
 written from constraints without the driving cells, since a driving cell on the
 clock port would be counted into every arc.
 
-The table gives the worst slack (WNS) and total negative slack (TNS) of each
-level in each mode and corner, as ``make handoff`` wrote them in run handoff-1
-on the layouts of run signoff-clean-1. Each level is timed in OpenSTA from its
-final netlist and SPEF with its revision's constraints, the top with the lane's
-timing model, and TT reads the SS SPEF. These are the views' own figures. The
-sign-off's slack, which takes each port register's clock arrival and derates,
-is in the README.
+Each handed-off SDC stands alone. It is written from one timing session of the
+final layout that holds SS, TT and FF, after the level's constraints of its
+revision are read with the clock tree built and every clock propagated. The
+file sets its clocks propagated, sources nothing and calls no procedure, and
+each port budget counts from a named register clock pin. The project's own
+constraints count the budgets from the mean clock arrival at the registers
+through the sign-off's helper procedures, which a handed-off file does not
+need.
 
-.. list-table:: Timing of the hand-off views in ps, run handoff-1
+The reference of each clock is the register whose arrival stays nearest the
+mean at all three corners together, that is, whose largest distance from any
+corner's mean is smallest. The sign-off times one corner a session and takes
+the register nearest that corner's mean, which is a different register at each
+corner. On the top the mean arrival of ``core_clk`` moves by about 190 ps from
+SS to FF, but the chosen register moves with it, so one pin stays within 1.4 ps
+of every corner's mean. The B0 files use the same registers as A0, since B0
+changed no cell. The means below come from the flow's parasitics, which the
+hand-off holds. The sign-off extracts its own.
+
+.. list-table:: Reference registers of the handed-off SDCs, ps, run handoff-3
+   :header-rows: 1
+
+   * - files
+     - clock
+     - reference register
+     - mean arrival at SS, TT, FF
+     - register against the mean
+   * - lane, func
+     - ``core_clk``
+     - ``u_counters.g_counter[2].held[27]$_SDFFE_PP0P_``
+     - 164.1, 120.3, 95.8
+     - +0.1, +0.1, -0.1
+   * - lane, shift
+     - ``scan_clk``
+     - ``u_emitter.outer_row_held[18]$_DFF_P_``
+     - 162.6, 121.7, 98.5
+     - -0.1, +0.2, +0.2
+   * - top, func
+     - ``cfg_clk``
+     - ``u_axil_slave.write_data[30]$_DFFE_PP_``
+     - 520.6, 388.4, 314.1
+     - -0.0, +0.1, +0.1
+   * - top, func
+     - ``core_clk``
+     - ``u_result_merge.g_transit[7].u_transit_slice.skid_entry[77]$_DFF_P_``
+     - 497.4, 377.1, 309.2
+     - -0.1, +0.0, +0.0
+   * - top, shift
+     - ``scan_clk``
+     - ``slice_reset_n[1]$_DFF_P_``
+     - 489.3, 371.1, 304.4
+     - -1.4, +0.2, +0.9
+
+The timing summary comes from the handed-off files alone. Each level is timed
+in one mode at one corner a session, by ``timing_session.tcl`` in plain
+OpenSTA, started in an empty folder, with only the handed-off netlist, SPEF,
+SDC and the lane's timing model, and the kit's libraries. The table gives each
+worst slack (WNS) and its difference from the sign-off's slack of the same
+revision, level, mode and corner, from the layouts of run signoff-clean-1,
+which the clean checkout of run handoff-3 built again with the same DEFs,
+netlists and SPEFs. The total negative slack is 0 in every session.
+
+.. list-table:: Timing of the hand-off at SS, TT and FF in ps, run handoff-3
    :header-rows: 1
 
    * - revision
      - level
      - mode
-     - corner
      - setup WNS
-     - setup TNS
+     - against sign-off
      - hold WNS
-     - hold TNS
+     - against sign-off
+     - untimed ends
    * - A0
      - lane
      - func
-     - SS
-     - 94.3
-     - 0.0
-     - 20.3
-     - 0.0
-   * - A0
-     - lane
-     - func
-     - TT
-     - 194.9
-     - 0.0
-     - 15.2
-     - 0.0
-   * - A0
-     - lane
-     - func
-     - FF
-     - 242.7
-     - 0.0
-     - 10.1
-     - 0.0
+     - 94.1, 194.1, 243.1
+     - -3.8, -2.6, +0.0
+     - 20.3, 15.2, 10.1
+     - +0.7, +0.3, +1.2
+     - 0
    * - A0
      - lane
      - shift
-     - SS
-     - 6,958.1
-     - 0.0
-     - 35.1
-     - 0.0
-   * - A0
-     - lane
-     - shift
-     - TT
-     - 7,105.3
-     - 0.0
-     - 21.4
-     - 0.0
-   * - A0
-     - lane
-     - shift
-     - FF
-     - 7,185.4
-     - 0.0
-     - 10.2
-     - 0.0
+     - 6,960.4, 7,106.6, 7,186.5
+     - -4.4, -5.6, -5.9
+     - 35.9, 21.4, 10.2
+     - +16.3, +6.5, +1.3
+     - 2,794
    * - A0
      - top
      - func
-     - SS
-     - 39.7
-     - 0.0
-     - 25.8
-     - 0.0
-   * - A0
-     - top
-     - func
-     - TT
-     - 211.6
-     - 0.0
-     - 19.3
-     - 0.0
-   * - A0
-     - top
-     - func
-     - FF
-     - 280.2
-     - 0.0
-     - 14.7
-     - 0.0
+     - 39.7, 211.2, 280.4
+     - -13.4, -1.0, +8.1
+     - 25.7, 19.3, 15.0
+     - +8.3, +6.0, +7.4
+     - 2
    * - A0
      - top
      - shift
-     - SS
-     - 6,505.4
-     - 0.0
-     - 34.1
-     - 0.0
-   * - A0
-     - top
-     - shift
-     - TT
-     - 6,789.6
-     - 0.0
-     - 19.1
-     - 0.0
-   * - A0
-     - top
-     - shift
-     - FF
-     - 6,945.5
-     - 0.0
-     - 10.0
-     - 0.0
+     - 6,504.4, 6,786.9, 6,943.0
+     - +0.6, +0.6, +0.9
+     - 35.0, 21.9, 12.3
+     - +17.7, +9.2, +5.1
+     - 11,232
    * - B0
      - lane
      - func
-     - SS
-     - 94.3
-     - 0.0
-     - 15.3
-     - 0.0
-   * - B0
-     - lane
-     - func
-     - TT
-     - 194.9
-     - 0.0
-     - 10.2
-     - 0.0
-   * - B0
-     - lane
-     - func
-     - FF
-     - 242.7
-     - 0.0
-     - 5.1
-     - 0.0
+     - 94.1, 194.1, 243.1
+     - -3.8, -2.6, +0.0
+     - 15.3, 10.2, 5.1
+     - +0.7, +0.3, +1.2
+     - 0
    * - B0
      - lane
      - shift
-     - SS
-     - 6,958.1
-     - 0.0
-     - 30.1
-     - 0.0
-   * - B0
-     - lane
-     - shift
-     - TT
-     - 7,105.3
-     - 0.0
-     - 16.4
-     - 0.0
-   * - B0
-     - lane
-     - shift
-     - FF
-     - 7,185.4
-     - 0.0
-     - 5.2
-     - 0.0
+     - 6,960.4, 7,106.6, 7,186.5
+     - -4.4, -5.6, -5.9
+     - 30.9, 16.4, 5.2
+     - +16.3, +6.5, +1.3
+     - 2,794
    * - B0
      - top
      - func
-     - SS
-     - 39.7
-     - 0.0
-     - 20.8
-     - 0.0
-   * - B0
-     - top
-     - func
-     - TT
-     - 211.6
-     - 0.0
-     - 14.3
-     - 0.0
-   * - B0
-     - top
-     - func
-     - FF
-     - 280.2
-     - 0.0
-     - 9.7
-     - 0.0
+     - 39.7, 211.2, 280.4
+     - -13.4, -1.0, +8.1
+     - 20.7, 14.3, 10.0
+     - +8.3, +6.0, +7.4
+     - 2
    * - B0
      - top
      - shift
-     - SS
-     - 6,505.4
-     - 0.0
-     - 29.1
-     - 0.0
-   * - B0
-     - top
-     - shift
-     - TT
-     - 6,789.6
-     - 0.0
-     - 14.1
-     - 0.0
-   * - B0
-     - top
-     - shift
-     - FF
-     - 6,945.5
-     - 0.0
-     - 5.0
-     - 0.0
+     - 6,504.4, 6,786.9, 6,943.0
+     - +0.6, +0.6, +0.9
+     - 30.0, 16.9, 7.3
+     - +17.7, +9.2, +5.1
+     - 11,232
+
+The largest difference is the top's setup in func mode at SS. The sign-off
+extracts its own parasitics and reads its own copies of the flip-flop
+libraries, so its arrivals differ from those on the flow's SPEF. That
+difference was not traced further.
+
+In shift mode OpenSTA passes no clock through the kit's clock gates while
+``scan_en`` holds them open, so a plain OpenSTA session leaves the registers
+behind the gates untimed, and their hold slack is missing from the hand-off's
+shift figures. The sign-off times them. The two untimed ends of the top in func
+mode are the first stages of the two reset synchronizers, which the reset
+ports reach under a maximum delay alone, as the constraints intend.
 
 Open items
 ----------
@@ -759,6 +699,4 @@ and at the top on the lane's open verdict. The own checks of SRAM places and
 supply wires and of the cells changed, and the equivalence of each B0 netlist
 with its A0 netlist, stand in for it.
 
-The constraints read the sign-off's helper procedures for the mean clock
-arrival at the registers, which the chip's timing setup must provide as well.
 The chain files are not among the views that ``make handoff`` writes.

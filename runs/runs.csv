@@ -25,3 +25,4 @@ lane-release-1,e4d9a95,smj_lane,release,97.9,0,8.9,0,0,2124,13019,release_1.rst
 engine-release-1,e4d9a95,smj_engine,release,53.1,0,7.2,0,0,7723,55745,release_1.rst
 lane-b0-release-1,e4d9a95,smj_lane,"B0 release, failed",97.9,0,3.9,0,0,2124,13019,release_1.rst
 engine-b0-release-1,e4d9a95,smj_engine,"B0 release, failed",53.1,0,2.2,0,0,7723,55745,release_1.rst
+engine-extract-1,4fc8df0,smj_engine,"final, routed results unchanged",39.9,0,15.0,0,,7723,55745,release_1_1.rst

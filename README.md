@@ -87,6 +87,14 @@ gave SIGNOFF PASS for the lane (lane-release-1, 29 checks) and the engine top
 release runs gave SIGNOFF FAIL on the items that the pending list holds for it
 (`runs/release_1.rst`).
 
+Release 1.1 is the hand-off of commit 09c2edf, written by `make handoff` in a
+clean checkout (run handoff-3, `runs/release_1_1.rst`). It holds the same
+layouts as release 1.0, so A0 stays signed off by release 1.0's runs. Its SDCs
+are resolved, with propagated clocks and every port budget counted from a named
+register, and its timing summary comes from fresh sessions that read only the
+handed-off files and the kit's libraries, with each slack's difference from the
+sign-off's. The integration notes give both, in section Hand-off views.
+
 The surviving mutant of the top removes the reset of the emitter's output
 registers, which the lane's synchronized reset of at least 8 cycles clears
 anyway, so no test within the interface specification can see it. The SRAMs
@@ -152,9 +160,12 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make lane-final`, `make engine-final` | A0 of the lane or the top from RTL to a routed database and GDS |
 | `make lane-b0`, `make engine-b0` | the B0 ECO of the lane or the top on its routed A0 database |
 | `make lane-b0-equivalence`, `make engine-b0-equivalence` | each B0 netlist proved equal to its A0 netlist |
-| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and SDC of A0 and B0 at both levels into `build/handoff/`, with a timing summary |
+| `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and resolved SDC of A0 and B0 at both levels into `build/handoff/`, with the timing session script and a timing summary made from the handed-off files alone |
 | `make own-checks`, `make own-checks-b0` | the project's own checks that the sign-off command does not make, on A0 or on B0 |
-| `make own-checks-selftest`, `make frozen-layout-cases` | each own check on a bad input made for it, where it must fail |
+| `make own-checks-selftest`, `make frozen-layout-cases`, `make engine-floorplan-cases` | each own check on a bad input made for it, where it must fail |
+| `make own-checks-selftest-handoff-session` | the hand-off's timing session on an SDC that sources a missing file, where it must fail (needs a built hand-off) |
+| `make engine-floorplan-check` | the top's die, spine, channels, lane rows and orientation and pin sides from its placed DEF, against the limits of release 2.0 |
+| `make lane-picture` | the routed lane's picture, with its SRAMs, pins and kept M6 tracks apart |
 | `make cell-breakdown` | each level's routed cells by kind |
 | `make model` | model-check the bank hand-off (outside CI) |
 | `make bench`, `make throughput` | the testbench in both simulators, and the throughput runs at FIFO depths 4 and 10 |
