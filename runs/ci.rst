@@ -66,3 +66,12 @@ the two release runs of the top at a load average of about 20::
    ci-lane-flow passed in 12 s
    ci-early passed in 196 s
    ci: 3 passed, 0 failed
+
+Run ci-5 took commit d3b7170, release 1.1 with the top's floorplan check and
+its cases in the Makefile, the same way. It passed in 14 min 29 s, beside a
+layout run of the top on 6 threads::
+
+   ci-function passed in 666 s
+   ci-lane-flow passed in 13 s
+   ci-early passed in 190 s
+   ci: 3 passed, 0 failed
