@@ -362,9 +362,9 @@ their own lane and are not repeated.
    * - figure
      - value
    * - nets with M6 wires over the lanes
-     - 764, 4,915 um in all
+     - 1,509, 9,442 um in all
    * - M6 wire in the spine
-     - 98,433 um
+     - 195,232 um
    * - M6 use in global route, all of the top
      - 16.29% of 2,164,840 track units
 

@@ -24,7 +24,8 @@ over_length = 0
 spine_length = 0
 total_length = 0
 segment = re.compile(r"(?:ROUTED|NEW) " + layer + r" (?:\d+ )?\( (\d+) (\d+)[^)]*\) \( (\d+|\*) (\d+|\*)[^)]*\)")
-for name, body in re.findall(r"\n\s*- (\S+)(.*?);\n", nets, re.S):
+# Each net's closing newline is left to the next net's match, since consuming it skipped every other net.
+for name, body in re.findall(r"\n\s*- (\S+)(.*?);(?=\n)", nets, re.S):
     for x0, y0, x1, y1 in segment.findall(body):
         x0, y0 = int(x0), int(y0)
         x1 = x0 if x1 == "*" else int(x1)

@@ -80,7 +80,10 @@ The top's wires over the lanes on M6 are short pin-access jogs, about 6 um a
 net, and the long buses still run in the spine between the two lane rows. The
 extra reserved tracks added 6% to the top's M6 capacity in global route, and
 the spine's M6 demand stayed within 1.4% (``flow/over_lane_wires.py`` on each
-final DEF). The lane has 311 more cells than lane-full-7. Their kinds were not
+final DEF). That script read every other net of a DEF. Read again in full,
+engine-route-1 has 1,509 nets and 9,442 um of M6 over the lanes and 195,232 um
+in the spine (record of runs engine-area-1 to engine-area-7). The lane has 311
+more cells than lane-full-7. Their kinds were not
 analysed.
 
 The first top on the new lane, still with the hold repair of engine-full-4,
