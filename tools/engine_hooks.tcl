@@ -5,3 +5,8 @@ namespace eval hooks {}
 proc hooks::before_setup_repair {} {
   set_effort high
 }
+
+# The moved result wires get their layers from the router's own per-net range, which global and detailed routing keep to.
+proc hooks::bus_layers {} {
+  set_net_routing -layers $::bus_layers [get_nets $::bus_net_names]
+}
