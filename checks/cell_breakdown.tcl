@@ -20,7 +20,8 @@ foreach cell [all_registers -cells] {
 # Repair names each buffer that it inserts by its purpose and a number, hold repair 'hold' and a number, and the tree
 # builder 'clkbuf_' or 'clkinv_'. The flow's own clock buffers have names of their own, and any other cell of the tree
 # is known by the clock net that it drives.
-set repair_names {^(rebuffer|split|wire|load_slew|max_length|max_cap|fanout|port_buffer|slew_buffer|input|output)[0-9]+$}
+# The flow places the moved result buses' repeaters and spine buffers itself, under names of their own.
+set repair_names {^(rebuffer|split|wire|load_slew|max_length|max_cap|fanout|port_buffer|slew_buffer|input|output|result_repeater|result_pin_buffer|result_landing_buffer)[0-9]+$}
 set clock_names {^(clkbuf_|clkinv_|(gated_clock|sram_clock|cfg_clock_delay)[0-9]+$)}
 set macro_kinds {smj_lane lanes fakeram_256x64 SRAMs}
 

@@ -652,6 +652,22 @@ route overflowed, or detailed routing stalled near 950 markers (run
 engine-full-1). The outline is unchanged since, frozen for B0 and locked as a
 goal of at most 135,150 um2 of die area.
 
+For release 2.0 the result buses of the lanes farthest from the merge leave
+the spine for the lanes' reserved M6 tracks. Each row moves 298 wires, four
+fifths of a lane's 373 reserved tracks: all 195 outputs of lane 0 (lane 4) and
+103 of lane 1 (lane 5). They climb on M7 from a buffer under each pin, cross
+the lanes on M6 with a repeater in every channel, and come down on M7 over
+lane 3 (lane 7) to a buffer above the merge. The flow writes their global
+routes itself, since the router counts fewer reserved tracks than the abstract
+leaves and sent the wires round through the spine. The spine is then sized at
+six cuts, at the channels west of lanes 1 to 3 and amid their stream slices,
+each keeping the wires per micron that the global route of engine-route-1
+carried there. The binding cut is amid the stream slices of lanes 1 and 5,
+where 800 of 1,190 wires stay, which gives a spine of 50.472 um and a die of
+624.132 by 191.970 um (119,815 um2, run engine-area-6). ``make engine-area``
+builds this top beside the released one. It is not yet signed off, so the
+flow's default outline and the locked goal stay those of release 1.0.
+
 Each lane's stream slices are placed in the spine beside its input pins, and
 the transit slices and merge of each port under the result pins of lanes 3 and
 7. The output slices are in the east column beside their port's pins, and the

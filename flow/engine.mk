@@ -2,9 +2,13 @@ ENGINE_DIR = build/engine
 ENGINE_RTL = $(shell sed -e 's/[#].*//' rtl/rtl.f)
 ENGINE_SDC = constraints/smj_engine.sdc
 ENGINE_SHIFT_SDC = constraints/smj_engine_shift.sdc
-ENGINE_COMMON = flow/engine_settings.tcl
+ENGINE_COMMON = flow/engine_settings.tcl flow/engine_buses.tcl
 ENGINE_TIMING = flow/engine_timing.tcl flow/common.tcl flow/lane_checks.tcl tools/engine_hooks.tcl $(LANE_VIEW_DIR)/smj_lane_FF.lib
 ENGINE_THREADS ?= 6
+# Release 1.1's top runs every result bus in the spine. ENGINE_RESULT_BUSES = lanes builds release 2.0's top, with the
+# longest buses over the lanes, which make engine-area does in a folder of its own.
+ENGINE_RESULT_BUSES ?= spine
+ENGINE_AREA_DIR = build/engine_area
 
 LANE_VIEW_SOURCE ?= $(LANE_DIR)/7_final.odb
 LANE_GDS_SOURCE ?= $(LANE_DIR)/7_final.gds
@@ -14,6 +18,7 @@ LANE_VIEWS = $(LANE_VIEW_DIR)/smj_lane.lef $(LANE_VIEW_DIR)/smj_lane_SS.lib $(LA
 
 $(ENGINE_DIR)/%: export ENGINE_BUILD = $(ENGINE_DIR)
 $(ENGINE_DIR)/%: export ENGINE_THREADS := $(ENGINE_THREADS)
+$(ENGINE_DIR)/%: export ENGINE_RESULT_BUSES := $(ENGINE_RESULT_BUSES)
 $(ENGINE_DIR)/%: export ENGINE_SDC := $(ENGINE_SDC)
 $(ENGINE_DIR)/%: export ENGINE_SHIFT_SDC := $(ENGINE_SHIFT_SDC)
 $(ENGINE_DIR)/%: export ENGINE_NETLIST = $(ENGINE_DIR)/1_synth.v
@@ -39,11 +44,11 @@ engine_inputs_floorplan = $(ENGINE_DIR)/1_synth.v $(LANE_VIEWS) flow/engine_floo
   $(ENGINE_COMMON)
 engine_inputs_pdn = $(ENGINE_DIR)/2_floorplan.odb flow/engine_pdn.tcl $(ENGINE_COMMON)
 engine_inputs_place = $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SDC) flow/engine_place.tcl flow/scan_stitch.tcl \
-  flow/lane_checks.tcl $(ENGINE_COMMON)
+  flow/lane_checks.tcl tools/engine_hooks.tcl $(ENGINE_COMMON)
 engine_inputs_cts = $(ENGINE_DIR)/4_place.odb $(ENGINE_SDC) flow/engine_cts.tcl flow/scan_order.tcl $(ENGINE_TIMING) \
   $(ENGINE_COMMON)
 engine_inputs_route = $(ENGINE_DIR)/5_cts.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_route.tcl $(ENGINE_TIMING) \
-  $(ENGINE_COMMON) runs/signoff.csv
+  $(ENGINE_COMMON) runs/signoff.csv flow/bus_routes.py
 engine_inputs_detail = $(ENGINE_DIR)/6_global.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_detail.tcl $(ENGINE_TIMING) \
   $(ENGINE_COMMON)
 engine_inputs_final = $(ENGINE_DIR)/6_route.odb $(ENGINE_SDC) flow/engine_final.tcl $(ENGINE_TIMING) $(ENGINE_COMMON)
@@ -52,7 +57,7 @@ engine_inputs_gds = $(ENGINE_DIR)/7_final.def $(LANE_VIEW_DIR)/smj_lane.gds $(LA
 
 $(ENGINE_DIR)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(engine_inputs_$*) > $@.new
+	@{ sha256sum $(engine_inputs_$*); echo "result buses $(ENGINE_RESULT_BUSES)"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(ENGINE_DIR)/stamps/views.sum: $(LANE_VIEW_SOURCE) $(LANE_GDS_SOURCE)
@@ -115,7 +120,10 @@ $(ENGINE_DIR)/7_final.gds: $(ENGINE_DIR)/stamps/gds.sum
 	ENGINE_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/engine_picture.tcl \
 	  > $(ENGINE_DIR)/logs/7_picture.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/7_picture.log; exit 1; }
 
-.PHONY: lane-views engine-synth engine-floorplan engine-place engine-cts engine-route engine-detail engine-final FORCE
+engine-area:
+	$(MAKE) --no-print-directory engine-final ENGINE_DIR=$(ENGINE_AREA_DIR) ENGINE_RESULT_BUSES=lanes
+
+.PHONY: lane-views engine-area engine-synth engine-floorplan engine-place engine-cts engine-route engine-detail engine-final FORCE
 lane-views: $(LANE_VIEWS)
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/3_pdn.odb

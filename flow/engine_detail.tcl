@@ -15,6 +15,9 @@ set_dont_use $dont_use_cells
 # The lanes keep two M6 tracks in every five free in bands, and their abstract leaves those tracks open, so the top's
 # wires cross the lanes there and on M7.
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$buses_over_lanes} {
+  steer_buses
+}
 set drc_report $reports/detail_drc.rpt
 set violations [route_in_detail]
 # A second call goes on from the first where the router stopped short of a clean route.
@@ -37,6 +40,10 @@ if {$missed > 0} {
   set_dont_use $hold_buffer_cells
   legalize
   global_route -end_incremental
+  if {$buses_over_lanes} {
+    restore_bus_routes $build_dir/6_global_buses.segments
+    store_bus_guides $build_dir/6_global_buses.segments
+  }
   set added [expr {[llength [get_cells *]] - $before}]
   puts "Hold on extracted wires: [route_in_detail] violations"
   time_extracted
@@ -57,6 +64,11 @@ foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIO
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
+  # the moved result buses' repeaters are of the clock buffers' kinds and stay as placed
+  set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+  if {$inst ne "NULL" && [$inst isDoNotTouch]} {
+    continue
+  }
   if {$master in [dict keys $clock_buffer_sizes]} {
     dict set stronger [get_full_name $cell] [dict get $clock_buffer_sizes $master]
   } elseif {[string match HB* $master]} {
@@ -70,6 +82,10 @@ if {[dict size $stronger] > 0} {
   }
   legalize
   global_route -end_incremental
+  if {$buses_over_lanes} {
+    restore_bus_routes $build_dir/6_global_buses.segments
+    store_bus_guides $build_dir/6_global_buses.segments
+  }
   puts "Transitions: [route_in_detail] violations"
   time_extracted
   report_engine_timing "Transitions"
@@ -110,6 +126,9 @@ report_clock_latency -include_internal_latency -digits 1 > $reports/detail_clock
 report_clock_skew -include_internal_latency -digits 1 >> $reports/detail_clock.txt
 report_cell_usage
 report_engine_timing "Routed"
+if {$buses_over_lanes} {
+  report_buses "Routed"
+}
 puts "Routed: [sta::max_slew_violation_count] pins over the SDC's transition limits"
 
 # shift mode

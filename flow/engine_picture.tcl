@@ -13,4 +13,8 @@ if {$stage eq "4_place"} {
 } else {
   # the routed top with its wires, and the supply grid left out
   save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/engine_final.png
+  # M6 and M7 alone, where the moved result buses cross the lanes on the reserved tracks
+  save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/* false} -display_option {Layers/M6 true} -display_option {Layers/M7 true} \
+    $build_dir/engine_buses.png
 }

@@ -22,12 +22,21 @@ proc route_globally {} {
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
+if {$buses_over_lanes} {
+  steer_buses
+}
 lassign [route_globally] overflow route_log
 set file [open $reports/global_route.txt w]
 puts $file $route_log
 close $file
+if {$buses_over_lanes} {
+  puts "Result buses: [route_buses $build_dir/6_global_buses.segments] moved wire pieces routed by hand"
+}
 estimate_parasitics -global_routing
 report_engine_timing "Global route"
+if {$buses_over_lanes} {
+  report_buses "Global route"
+}
 
 # repair on global routes
 # Routed clock wires shift the two clocks' means, so the cfg_clk chain is set again.
@@ -54,6 +63,9 @@ puts "Slow nets: [buffer_slow_nets -global_routing] buffered"
 set hold_buffers [repair_engine_hold -global_routing]
 legalize
 global_route -end_incremental
+if {$buses_over_lanes} {
+  restore_bus_routes $build_dir/6_global_buses.segments
+}
 estimate_parasitics -global_routing
 
 # congestion map
@@ -88,6 +100,9 @@ foreach net {VDD VSS} {
 }
 
 report_engine_timing "Repaired global route"
+if {$buses_over_lanes} {
+  report_buses "Repaired global route"
+}
 puts "Repaired global route: overflow $overflow, $hold_buffers hold buffers, [sta::max_slew_violation_count] pins over the SDC's transition limits"
 
 # shift mode
@@ -100,6 +115,9 @@ set_propagated_clock [all_clocks]
 set shift_hold_buffers [repair_engine_hold -global_routing]
 legalize
 global_route -end_incremental
+if {$buses_over_lanes} {
+  restore_bus_routes $build_dir/6_global_buses.segments
+}
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
   puts [format "Repaired global route, shift, %s: WNS %.1f ps, worst hold %.1f ps" [string toupper $corner] \
@@ -107,8 +125,18 @@ foreach corner {ss ff} {
 }
 puts "Repaired global route, shift: $shift_hold_buffers hold buffers"
 
+if {$buses_over_lanes} {
+  store_bus_guides $build_dir/6_global_buses.segments
+}
 write_db $build_dir/6_global.odb
 write_guides $build_dir/6_global.guide
+
+# where the routes run: the spine's cuts, the moved buses and M7 over the result pins
+if {$buses_over_lanes} {
+  exec python3 $flow_dir/bus_routes.py $build_dir/6_global.guide $build_dir/4_place.def $lane_lef $reports/bus_nets.txt \
+    > $reports/bus_routes.txt
+  puts [exec cat $reports/bus_routes.txt]
+}
 if {$overflow > 0} {
   fail "global route overflows by $overflow tracks"
 }

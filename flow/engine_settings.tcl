@@ -32,6 +32,12 @@ set lane_halo 1.08
 set core_margin 1.08
 set west_column 20.0
 set east_column 15.0
+# result buses
+# Release 1.1 runs every result bus in the spine. With ENGINE_RESULT_BUSES set to lanes, the buses of the lanes farthest
+# from the merge cross the lanes on their reserved M6 tracks and the spine is sized for the wires that stay in it, as
+# the plan's release 2.0 sets out. That outline is not signed off yet.
+set buses_over_lanes [expr {[info exists ::env(ENGINE_RESULT_BUSES)] && $::env(ENGINE_RESULT_BUSES) eq "lanes"}]
+
 # The spine carries six result buses and about 80 configuration and status wires west of lanes 3 and 7.
 # Half of its M4 and M6 tracks are left to its own cells and a third of the lanes' M6 tracks is free.
 # At 80% use the repaired top's global route put the buses past lanes 3 and 7 on M2 and overflowed, and at 70%
@@ -43,6 +49,20 @@ set config_wires 80
 set spine_through_share 0.5
 set lane_m6_free_share [expr {1.0 / 3}]
 set spine_track_use 0.6
+
+# The spine is sized at a set of cuts from the wires that stay in it once the result buses that fit on the lanes' reserved
+# M6 tracks have left it. Each cut keeps the wires per micron that the spine of release 1.0 routed there without overflow:
+# at the channels that is the through traffic alone, and amid the stream slices it counts their own wiring too.
+# These are the nets across the spine, both rows, in the global route of run engine-route-1 (flow/bus_routes.py).
+set built_spine 75.048
+set built_cuts {
+  {channel west of lanes 1 and 5} 1 753
+  {stream slices of lanes 1 and 5} 1 1190
+  {channel west of lanes 2 and 6} 2 1054
+  {stream slices of lanes 2 and 6} 2 1515
+  {channel west of lanes 3 and 7} 3 1326
+  {stream slices of lanes 3 and 7} 3 1818
+}
 set scan_twins {
   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -62,6 +82,18 @@ set pin_length 0.3
 # the router's M1 corner spacing in the merge regions.
 set signal_layers M2-M7
 set clock_layers M4-M7
+# Moved result wires run along the lanes' reserved tracks on M6 and climb over the result pins on M7.
+set bus_layers M6-M7
+# gcell of the global router on this kit, from the origin, as its guides give it
+set route_gcell 0.57
+# Each row moves the wires of four fifths of a lane's reserved tracks, which keeps the spine at the height that lane 0's
+# bus alone sets and leaves free tracks beside the wires for the detailed router.
+set bus_track_share 0.8
+# The moved wires keep off the tracks next to the lane's edges. Within 4 um of the pin edge, where every lane pin is
+# reached and the climbs begin, and within 2 um of the far edge, the detailed router jogged them on M7 up to 27 um,
+# and their extracted RC rose from about 72 ps to up to 118 ps.
+set bus_pin_edge_clearance 4.0
+set bus_far_edge_clearance 2.0
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_L
@@ -98,6 +130,13 @@ set region_density 0.6
 set corner_width 8.64
 set corner_density 30
 set cell_padding 1
+# Repeaters of the moved result wires stand one lane step apart. Extracted, a lane step of a reserved track reads about
+# 16 ohm and 0.28 fF a micron, with a moved wire on each side, and from a BUFx12f its far end reached 110 to 120 ps.
+# A BUFx16f took half of those under 110 ps. A BUFx24 did a little better, but four of them in one gcell's rows of a
+# channel found no room. The buffers in the spine drive a climb of at most about 70 um or the short way to the
+# transit slice.
+set bus_repeater BUFx16f_ASAP7_75t_L
+set bus_spine_buffer BUFx12f_ASAP7_75t_L
 set dont_use_cells {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*
@@ -172,6 +211,8 @@ proc hook {name} {
     ::hooks::$name
   }
 }
+
+source $flow_dir/engine_buses.tcl
 
 # New cells join the region that they stand in, and are then legalized. The detailed placer keeps every cell outside
 # the groups out of the regions, which moved clock leaves and hold buffers up to 70 um from their loads.
