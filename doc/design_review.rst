@@ -6,7 +6,9 @@ it and were given only the requirements and the plan. Each finding below is
 a failing case worked through the plan, with the change that the plan took
 and the test or run in this repository that covers it. A second review of
 the plan, from the requirements and the plan alone, added the cases S1 to S5.
-The testbench found S6 against the interface specification.
+The testbench found S6 against the interface specification. The plan's
+section After release 1.0 added the cases A1 to A4, for the top's area and the
+hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +148,46 @@ The testbench found S6 against the interface specification.
        of every earlier tuple of the lane. The first outer record still gets
        its tuples without waiting for the end of the group.
      - bench run ``latency``
+   * - A1
+     - serious
+     - The spine was sized at 80% track use with the lanes' reserved M6
+       counted as free. At the flow's 60% the same formula gives the built
+       75 um, and 79 um with 373 tracks a lane, so it shows no gain from using
+       the tracks.
+     - The spine is sized from the wires that stay in it at each cut, at the
+       wires per micron that the built spine routes there.
+     - the global route of run engine-area-6 (no overflow on any layer, the
+       moved wire on the reserved tracks by bus, 730 nets across the spine
+       west of lanes 3 and 7), in the record of runs engine-area-1 to
+       engine-area-7
+   * - A2
+     - serious
+     - Wires brought down in a channel, or in the east column, need more M7
+       tracks than either has and then run back west in the spine.
+     - Each moved bus climbs on M7 over its own lane's result pins and comes
+       down on M7 over the result pins of lane 3 or 7, above the merge.
+     - the same global route, with M7 use over the result-pin areas (386,
+       206, 248 and 259 nets over lanes 0, 1, 3 and 7) and the spine's
+       demand at each cut
+   * - A3
+     - serious
+     - A lane step of 149.184 um is repeated only in the channels. Repair
+       cuts wires into 80 um pieces and estimates placement wires at 2.7
+       times M6's resistance, so it would add buffers that can land only in
+       the channels or the spine.
+     - The moved buses' repeaters are placed at the channel sites by script,
+       kept out of that repair, and their nets judged on global-route
+       parasitics.
+     - run engine-area-6, repeaters by kind and the moved nets' transitions
+       at SS. Open: 408 load pins over B0's 110 ps on the flow's extraction
+   * - A4
+     - minor
+     - The hand-off timing ran one corner a session, the register nearest the
+       mean arrival differs by corner, and no SDC file set propagated clocks,
+       so a file read alone timed ideal clocks.
+     - The handed-off SDC is written from one session that holds all corners
+       and sets propagated clocks itself, and the hand-off summary is made
+       from the handed-off files alone, with its difference from the
+       sign-off's slack.
+     - runs handoff-2 and handoff-3, and handoff-case-1, where the session
+       fails on an SDC that sources a missing file

@@ -26,3 +26,10 @@ engine-release-1,e4d9a95,smj_engine,release,53.1,0,7.2,0,0,7723,55745,release_1.
 lane-b0-release-1,e4d9a95,smj_lane,"B0 release, failed",97.9,0,3.9,0,0,2124,13019,release_1.rst
 engine-b0-release-1,e4d9a95,smj_engine,"B0 release, failed",53.1,0,2.2,0,0,7723,55745,release_1.rst
 engine-extract-1,4fc8df0,smj_engine,"final, routed results unchanged",39.9,0,15.0,0,,7723,55745,release_1_1.rst
+engine-area-1,4709d30,smj_engine,"global route, worktree trial",,,,0,,,,engine_area_1.rst
+engine-area-3,4709d30,smj_engine,"final, worktree trial",102.6,0,13.9,0,,,50223,engine_area_1.rst
+engine-area-6,4709d30,smj_engine,"final, worktree trial",75.8,0,14.8,0,,7621,48242,engine_area_1.rst
+engine-area-6,4709d30,smj_engine,"sign-off slack and electrical only",77.9,0,8.5,0,,7621,48242,engine_area_1.rst
+engine-area-7,4709d30,smj_engine,"final, worktree trial, taken back",85.0,0,14.0,0,,,48854,engine_area_1.rst
+engine-area-8,044d4ee,smj_engine,"final, engine-area-6 byte for byte",75.8,0,14.8,0,,7621,48242,engine_area_1.rst
+engine-default-1,044d4ee,smj_engine,"final, routed results unchanged",39.9,0,15.0,0,,7723,55745,engine_area_1.rst

@@ -95,6 +95,17 @@ register, and its timing summary comes from fresh sessions that read only the
 handed-off files and the kit's libraries, with each slack's difference from the
 sign-off's. The integration notes give both, in section Hand-off views.
 
+Release 2.0 is under way and not signed off. `make engine-area` builds the top
+with the result buses of lanes 0, 1, 4 and 5 on the lanes' reserved M6 tracks,
+repeated only in the channels, and a spine of 50.472 um sized from the wires
+that stay in it. The die is 624.132 by 191.970 um (119,815 um2, 11.3% under
+release 1.0). Run engine-area-6 routed it with no marker and no overflow, and
+the sign-off's slack and electrical groups pass on it, but 408 load pins of the
+moved wires miss B0's 110 ps in the flow's extraction, and neither the B0 ECO
+nor the whole sign-off has run on it (`runs/engine_area_1.rst`). The flow's
+default stays release 1.1's outline, and the target stands in
+`signoff/pending`.
+
 The surviving mutant of the top removes the reset of the emitter's output
 registers, which the lane's synchronized reset of at least 8 cycles clears
 anyway, so no test within the interface specification can see it. The SRAMs
@@ -158,6 +169,7 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutant checks at both levels side by side, the lane through placement with its equivalence and floorplan checks, and the early sign-off of both levels |
 | `make signoff` | A0 and B0 of both levels to GDS, the sign-off of all four configurations, the B0 equivalences and every own check of both revisions; `SIGNOFF_FLAGS=--record` or `--release` passes on |
 | `make lane-final`, `make engine-final` | A0 of the lane or the top from RTL to a routed database and GDS |
+| `make engine-area` | release 2.0's top, with the result buses over the lanes, into `build/engine_area/` |
 | `make lane-b0`, `make engine-b0` | the B0 ECO of the lane or the top on its routed A0 database |
 | `make lane-b0-equivalence`, `make engine-b0-equivalence` | each B0 netlist proved equal to its A0 netlist |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and resolved SDC of A0 and B0 at both levels into `build/handoff/`, with the timing session script and a timing summary made from the handed-off files alone |
