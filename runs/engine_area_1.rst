@@ -194,7 +194,20 @@ moved wires well under the flow's::
 Open
 ----
 
-* The moved nets' transitions against B0. In the flow's extraction a lane
+* The moved nets' transitions against B0. Run area-b0-electrical-1 ran the
+  sign-off's electrical group on engine-area-8 with the B0 constraints, from a
+  copy of the B0 configuration that pointed at ``build/engine_area`` and left
+  out its frozen table and goals (not committed). Only 6 pins at SS and 1 at
+  TT and FF miss 110 ps there, the scan-enable pins of transit-slice
+  registers at up to 121.3 ps and ``result_landing_buffer941/A`` at 116.6 ps::
+
+      fail slew/func/SS: 6 pins over; worst u_result_merge.g_transit[3].u_transit_slice.head_entry[154]$_DFF_P_/SE 0.1213 ns (at most 0.11)
+      fail slew/func/TT: 1 pins over; worst result_landing_buffer941/A 0.1166 ns (at most 0.11)
+
+  The sign-off extracts with the same rules and its own via resistances, so
+  why the flow's timing reads the moved wires so much slower was not traced.
+  A B0 ECO for this top would have to judge on the sign-off's parasitics, or
+  it would try to mend 408 pins that the sign-off finds within the limit. In the flow's extraction a lane
   step of a reserved track reads about 16 ohm and 0.28 fF a micron, an RC of
   about 72 ps in the median, and the far end of a lane step from a BUFx16f lies
   at 80 to 115 ps: 408 load pins miss B0's 110 ps and 8 the SDC's 150 ps. The
