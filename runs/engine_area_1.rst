@@ -204,8 +204,17 @@ Open
       fail slew/func/SS: 6 pins over; worst u_result_merge.g_transit[3].u_transit_slice.head_entry[154]$_DFF_P_/SE 0.1213 ns (at most 0.11)
       fail slew/func/TT: 1 pins over; worst result_landing_buffer941/A 0.1166 ns (at most 0.11)
 
-  The sign-off extracts with the same rules and its own via resistances, so
-  why the flow's timing reads the moved wires so much slower was not traced.
+  The sign-off extracts with the same rules and its own via resistances. On
+  the moved wire ``result_wire1110``, a lane step from ``result_repeater1110``
+  to ``result_repeater1109``, both give about 2,030 ohm, but the flow's SPEF
+  gives 37.0 fF, nearly all to ground, and the sign-off's 18.6 fF, of which
+  11.7 fF is coupling. Over all nets of release 1.0's top the flow's
+  capacitance is only 7% above the sign-off's in the median. One likely cause
+  is that the flow's extraction counts the lane abstract's M6 obstruction
+  shapes beside each reserved track as grounded metal and the sign-off's does
+  not. That was not checked. The lane's own M6 wires beside the reserved
+  tracks are real but sparse, so the first reading is pessimistic and the
+  second leaves out the coupling to them.
   A B0 ECO for this top would have to judge on the sign-off's parasitics, or
   it would try to mend 408 pins that the sign-off finds within the limit. In the flow's extraction a lane
   step of a reserved track reads about 16 ohm and 0.28 fF a micron, an RC of
