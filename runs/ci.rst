@@ -75,3 +75,11 @@ layout run of the top on 6 threads::
    ci-lane-flow passed in 13 s
    ci-early passed in 190 s
    ci: 3 passed, 0 failed
+
+Run ci-6 took commit 9c8e0be, with the release 2.0 top's variant in the flow,
+the same way. It passed in 16 min 10 s, beside a sign-off run of the top::
+
+   ci-function passed in 711 s
+   ci-lane-flow passed in 14 s
+   ci-early passed in 245 s
+   ci: 3 passed, 0 failed
