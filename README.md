@@ -15,13 +15,13 @@ hardened once and placed eight times.
 Status
 ------
 
-The RTL is frozen at commit 0922606. The figures below come from one
-`make signoff` run from a clean checkout of commit b73d76f (run
-signoff-clean-1, recorded in `runs/signoff_clean_1.rst`), which builds A0 and
-B0 of both levels to GDS and runs the sign-off command on all four
-configurations and every own check. Each open item stands in `signoff/pending`
-with its figure and cause, and the runs and their commits are in
-`runs/runs.csv`.
+The RTL is frozen at commit 0922606. The figures below come from one `make
+signoff` run from a clean checkout of commit b73d76f (run signoff-clean-1,
+recorded in `runs/signoff_clean_1.rst`), which builds A0 and B0 of both levels
+to GDS and runs the sign-off command on all four configurations and every own
+check, unless a row names another run. The layouts of that run are those of
+releases 1.0 and 1.1. Each open item stands in `signoff/pending` with its
+figure and cause, and the runs and their commits are in `runs/runs.csv`.
 
 | level and revision | sign-off | run | state |
 |---|---|---|---|
@@ -74,7 +74,7 @@ netlist stand in.
 | mutants | 85% and 70% | 30 of 30 and 20 of 20 lane, 29 of 30 and 20 of 20 top | lane-full-8, engine-full-5 | met |
 | lane size | 13,000 placed cells (planned) | 13,019 | lane-full-8 | as planned |
 | engine size | about 161,000 placed cells (planned) | 159,897, eight lanes and the top | lane-full-8, engine-full-5 | as planned |
-| CI wall time on a clean clone | about 20 minutes | 12 min 50 s | ci-3 | met |
+| CI wall time on a clean clone | about 20 minutes | 16 min 10 s | ci-6 | met |
 
 The outlines at the freeze are 139.32 by 69.66 um (9,705 um2) for the lane and
 624.132 by 216.540 um (135,150 um2) for the engine top, unchanged since
