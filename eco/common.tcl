@@ -169,13 +169,18 @@ proc release_locked {locked} {
 }
 
 # wires of the signal nets on these cells, which detailed routing then lays anew
+# All signal nets on the cells, new ones too, join the session's list of rerouted nets.
 proc clear_wires {names} {
   set block [ord::get_db_block]
   set nets {}
   foreach name $names {
     foreach term [[$block findInst $name] getITerms] {
       set net [$term getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      lappend ::rerouted_nets [$net getName]
+      if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         lappend nets [$net getName]
       }
@@ -247,6 +252,7 @@ proc route_again {report} {
     }
     set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
     odb::dbWire_destroy [$net getWire]
+    lappend ::rerouted_nets [$net getName]
     puts "Detailed route: the wire of [$net getName] is cleared, since $pin had no access point"
   }
   fail "detailed routing stops on pins without an access point"
@@ -311,8 +317,8 @@ proc first_fast_enough {instance cells target limit} {
 }
 
 # Each slow net takes a stronger driver of the same function, or else a buffer after its driver, the smallest from
-# the port buffer up that serves. A net of the clock network, or one driven by a port or a macro, is left open.
-# Returns the counts of resized drivers, new buffers and open nets.
+# the port buffer up that serves. A net of the clock network, or one driven by a port, a macro or a dont_touch cell,
+# is left open. Returns the counts of resized drivers, new buffers and open nets.
 proc mend_transitions {target limit} {
   set nets [dict create]
   set open {}
@@ -332,7 +338,8 @@ proc mend_transitions {target limit} {
     set net [get_nets $name]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 0 || [sta::is_clock $driver]
-        || [get_property [get_cells -of_objects $driver] is_macro]} {
+        || [get_property [get_cells -of_objects $driver] is_macro]
+        || [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]] isDoNotTouch]} {
       lappend open $name
       continue
     }

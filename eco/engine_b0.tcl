@@ -24,7 +24,16 @@ foreach name $lane_names {
 
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 define_modes [concat $slow_libs $lane_lib_slow] [concat $fast_libs $lane_lib_fast]
-read_parasitics $start_dir/7_final_SS.spef $start_dir/7_final_FF.spef
+
+# Where a folder of the sign-off's SS and FF parasitics of the A0 layout is given, hold and transitions are judged on
+# them and not on the flow's extraction. On release 2.0's top the flow's extraction reads the moved result wires at
+# about twice the sign-off's capacitance, and 408 pins over 110 ps there against the sign-off's 7.
+set signoff_parasitics [expr {[info exists ::env(ENGINE_B0_PARASITICS)] ? $::env(ENGINE_B0_PARASITICS) : ""}]
+if {$signoff_parasitics eq ""} {
+  read_parasitics $start_dir/7_final_SS.spef $start_dir/7_final_FF.spef
+} else {
+  read_parasitics $signoff_parasitics/SS.spef $signoff_parasitics/FF.spef
+}
 set ::clock_tree_built 1
 read_mode_constraints
 source $platform_dir/setRC.tcl
@@ -43,8 +52,9 @@ set clock_cells [hold_clock_network]
 puts "Clock network: [llength $clock_cells] cells left as they are"
 
 # Hold is repaired to 8 ps of slack under the B0 constraints, since sign-off read the top's hold 7.6 ps under the
-# flow's at FF (engine-full-4). Transitions are mended with the A0 repair's margin under the limit.
-set hold_target 8
+# flow's at FF (engine-full-4). On the sign-off's parasitics it is repaired to 0 ps, where sign-off fails it.
+# Transitions are mended with the A0 repair's margin under the limit.
+set hold_target [expr {$signoff_parasitics eq "" ? 8 : 0}]
 set transition_target [expr {$repair_max_transition - $repair_slew_margin}]
 
 # A second round starts from the extracted wires of the first, where the first leaves a miss.
@@ -55,7 +65,8 @@ for {set round 1} {$round <= 2} {incr round} {
 
   # transitions
   # Transitions are mended ahead of hold, whose repair then sees the stronger drivers. The test inputs are freed
-  # while transitions are read, as sign-off reads them.
+  # while transitions are read, as sign-off reads them. The moved result wires' buffers are dont_touch and their
+  # nets stay open: the far end's transition there is the wire's, and a reroute would lose the wire's track.
   unset_case_analysis [get_ports $case_ports]
   lassign [mend_transitions $transition_target $repair_max_transition] resized buffered open
   read_func_constraints
@@ -97,10 +108,23 @@ for {set round 1} {$round <= 2} {incr round} {
   foreach corner {SS FF} {
     write_spef $build_dir/7_final_$corner.spef
   }
-  read_parasitics $build_dir/7_final_SS.spef $build_dir/7_final_FF.spef
+  if {$signoff_parasitics eq ""} {
+    read_parasitics $build_dir/7_final_SS.spef $build_dir/7_final_FF.spef
+  } else {
+    # The nets that B0 rerouted take the flow's extraction, and all others keep the sign-off's, which extraction
+    # leaves in the timer.
+    set rerouted [lsort -unique $rerouted_nets]
+    if {[llength $rerouted] > 0} {
+      write_spef -nets $rerouted $reports/b0_rerouted.spef
+      read_parasitics $reports/b0_rerouted.spef $reports/b0_rerouted.spef
+    }
+    puts "Round $round: [llength $rerouted] rerouted nets judged on the flow's extraction, all others on the sign-off's"
+  }
   set violations $reports/b0_violations_round_$round.txt
   lassign [report_violations "Round $round" $violations] ends pins wns
-  if {$ends == 0 && $pins == 0} {
+  # A second round would find nothing that it may change when no hold end is left and no more pins are over than
+  # the nets that this round left open.
+  if {$ends == 0 && $pins <= $open} {
     break
   }
 }
