@@ -7,12 +7,19 @@ LANE_B0_DIR ?= build/lane_b0
 ENGINE_B0_START ?= $(ENGINE_DIR)
 ENGINE_B0_DIR ?= build/engine_b0
 LANE_B0_VIEW_DIR = $(ENGINE_B0_DIR)/lane_views
+# The top's ECO reads the lane's views from here, and its hold and transitions are judged on the flow's extraction of
+# the A0 layout unless ENGINE_B0_PARASITICS names a folder of the sign-off's SS.spef and FF.spef of that layout.
+ENGINE_B0_LANE_VIEW_DIR ?= $(LANE_B0_VIEW_DIR)
+ENGINE_B0_PARASITICS ?=
 LANE_B0_SDC = constraints/smj_lane_b0.sdc
 LANE_B0_SHIFT_SDC = constraints/smj_lane_shift_b0.sdc
 ENGINE_B0_SDC = constraints/smj_engine_b0.sdc
 ENGINE_B0_SHIFT_SDC = constraints/smj_engine_shift_b0.sdc
 LANE_B0_VIEWS = $(LANE_B0_VIEW_DIR)/smj_lane.lef $(LANE_B0_VIEW_DIR)/smj_lane_SS.lib \
   $(LANE_B0_VIEW_DIR)/smj_lane_TT.lib $(LANE_B0_VIEW_DIR)/smj_lane_FF.lib $(LANE_B0_VIEW_DIR)/smj_lane.gds
+ENGINE_B0_LANE_VIEWS = $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib \
+  $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_TT.lib $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_FF.lib \
+  $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.gds
 
 # Each step restarts when the content of its inputs changes, not their dates.
 lane_b0_inputs_eco = $(LANE_B0_START)/7_final.odb $(LANE_B0_START)/7_final_SS.spef $(LANE_B0_START)/7_final_FF.spef \
@@ -24,12 +31,13 @@ engine_b0_inputs_views = $(LANE_B0_DIR)/7_final.odb $(LANE_B0_DIR)/7_final.gds $
   flow/lane_views.tcl flow/lane_settings.tcl
 engine_b0_inputs_eco = $(ENGINE_B0_START)/7_final.odb $(ENGINE_B0_START)/7_final_SS.spef \
   $(ENGINE_B0_START)/7_final_FF.spef $(ENGINE_B0_SDC) $(ENGINE_B0_SHIFT_SDC) $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) \
-  $(LANE_B0_VIEW_DIR)/smj_lane.lef $(LANE_B0_VIEW_DIR)/smj_lane_SS.lib $(LANE_B0_VIEW_DIR)/smj_lane_FF.lib \
-  eco/engine_b0.tcl eco/common.tcl $(ENGINE_COMMON) flow/lane_checks.tcl tools/tools.mk tools/eco.mk
-engine_b0_inputs_gds = $(ENGINE_B0_DIR)/7_final.def $(LANE_B0_VIEW_DIR)/smj_lane.gds $(LANE_B0_VIEW_DIR)/smj_lane.lef \
-  flow/engine_gds.py
-engine_b0_inputs_equivalence = $(ENGINE_B0_START)/7_final.v $(ENGINE_B0_DIR)/7_final.v $(LANE_B0_VIEW_DIR)/smj_lane_SS.lib \
-  tools/eqcheck_engine_b0.yaml
+  $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib \
+  $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_FF.lib eco/engine_b0.tcl eco/common.tcl $(ENGINE_COMMON) flow/lane_checks.tcl \
+  tools/tools.mk tools/eco.mk $(if $(ENGINE_B0_PARASITICS),$(ENGINE_B0_PARASITICS)/SS.spef $(ENGINE_B0_PARASITICS)/FF.spef)
+engine_b0_inputs_gds = $(ENGINE_B0_DIR)/7_final.def $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.gds \
+  $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef flow/engine_gds.py
+engine_b0_inputs_equivalence = $(ENGINE_B0_START)/7_final.v $(ENGINE_B0_DIR)/7_final.v \
+  $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib tools/eqcheck_engine_b0.yaml
 
 $(LANE_B0_DIR)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -45,10 +53,10 @@ $(LANE_B0_DIR)/stamps/eco.sum: $(LANE_B0_START)/7_final.odb
 $(LANE_B0_DIR)/stamps/gds.sum: $(LANE_B0_DIR)/7_final.odb
 $(LANE_B0_DIR)/stamps/equivalence.sum: $(LANE_B0_START)/7_final.odb $(LANE_B0_DIR)/7_final.odb
 $(ENGINE_B0_DIR)/stamps/views.sum: $(LANE_B0_DIR)/7_final.odb $(LANE_B0_DIR)/7_final.gds
-$(ENGINE_B0_DIR)/stamps/eco.sum: $(ENGINE_B0_START)/7_final.odb $(LANE_B0_VIEWS)
-$(ENGINE_B0_DIR)/stamps/gds.sum: $(ENGINE_B0_DIR)/7_final.odb $(LANE_B0_VIEW_DIR)/smj_lane.gds
+$(ENGINE_B0_DIR)/stamps/eco.sum: $(ENGINE_B0_START)/7_final.odb $(ENGINE_B0_LANE_VIEWS)
+$(ENGINE_B0_DIR)/stamps/gds.sum: $(ENGINE_B0_DIR)/7_final.odb $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.gds
 $(ENGINE_B0_DIR)/stamps/equivalence.sum: $(ENGINE_B0_START)/7_final.odb $(ENGINE_B0_DIR)/7_final.odb \
-  $(LANE_B0_VIEW_DIR)/smj_lane_SS.lib
+  $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib
 
 # $(1) is the script under eco/, $(2) the level's B0 folder, $(3) the settings and $(4) the threads.
 # A layout that misses a B0 target, or whose ECO stops, is removed so that make runs the ECO again. Its reports stay.
@@ -95,15 +103,16 @@ $(LANE_B0_VIEW_DIR)/smj_lane.gds: $(ENGINE_B0_DIR)/stamps/views.sum
 # engine top
 engine_b0_settings = ENGINE_BUILD=$(ENGINE_B0_DIR) ENGINE_B0_START=$(ENGINE_B0_START) ENGINE_B0_SDC=$(ENGINE_B0_SDC) \
   ENGINE_B0_SHIFT_SDC=$(ENGINE_B0_SHIFT_SDC) ENGINE_THREADS=$(ENGINE_THREADS) \
-  ENGINE_HOLD_OPTIONS="$(ENGINE_HOLD_OPTIONS)" \
-  LANE_LEF=$(LANE_B0_VIEW_DIR)/smj_lane.lef LANE_LIB_SLOW=$(LANE_B0_VIEW_DIR)/smj_lane_SS.lib \
-  LANE_LIB_FAST=$(LANE_B0_VIEW_DIR)/smj_lane_FF.lib
+  ENGINE_HOLD_OPTIONS="$(ENGINE_HOLD_OPTIONS)" ENGINE_B0_PARASITICS=$(ENGINE_B0_PARASITICS) \
+  LANE_LEF=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef LANE_LIB_SLOW=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib \
+  LANE_LIB_FAST=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_FF.lib
 
 $(ENGINE_B0_DIR)/7_final.odb: $(ENGINE_B0_DIR)/stamps/eco.sum
 	$(call eco_layout,engine_b0,$(ENGINE_B0_DIR),$(engine_b0_settings),$(ENGINE_THREADS))
 
 $(ENGINE_B0_DIR)/7_final.gds: $(ENGINE_B0_DIR)/stamps/gds.sum
-	ENGINE_BUILD=$(ENGINE_B0_DIR) LANE_LEF=$(LANE_B0_VIEW_DIR)/smj_lane.lef LANE_GDS=$(LANE_B0_VIEW_DIR)/smj_lane.gds \
+	ENGINE_BUILD=$(ENGINE_B0_DIR) LANE_LEF=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef \
+	  LANE_GDS=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.gds \
 	  klayout -zz -r flow/engine_gds.py > $(ENGINE_B0_DIR)/logs/7_gds.log 2>&1 \
 	  || { tail -20 $(ENGINE_B0_DIR)/logs/7_gds.log; exit 1; }
 
@@ -126,7 +135,7 @@ endef
 # and refuses links, so the view is named by its real path.
 LANE_B0_EQUIVALENCE_LIBRARIES = $(LANE_EQUIVALENCE_LIBRARIES) $(LANE_LIBRARY_DIR)/fakeram_256x64.lib
 ENGINE_B0_EQUIVALENCE_LIBRARIES = $(sort $(wildcard $(LANE_LIBRARY_DIR)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
-  $(realpath $(LANE_B0_VIEW_DIR)/smj_lane_SS.lib)
+  $(realpath $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib)
 
 $(LANE_B0_DIR)/equivalence/verdict.txt: $(LANE_B0_DIR)/stamps/equivalence.sum
 	$(call b0_equivalence,$(LANE_B0_DIR),$(LANE_B0_START),$(LANE_B0_EQUIVALENCE_LIBRARIES),lane,$(LANE_THREADS))
@@ -134,7 +143,20 @@ $(LANE_B0_DIR)/equivalence/verdict.txt: $(LANE_B0_DIR)/stamps/equivalence.sum
 $(ENGINE_B0_DIR)/equivalence/verdict.txt: $(ENGINE_B0_DIR)/stamps/equivalence.sum
 	$(call b0_equivalence,$(ENGINE_B0_DIR),$(ENGINE_B0_START),$(ENGINE_B0_EQUIVALENCE_LIBRARIES),engine,$(ENGINE_THREADS))
 
-.PHONY: lane-b0 lane-b0-views engine-b0 lane-b0-equivalence engine-b0-equivalence FORCE
+# release 2.0's top
+# Its B0 starts from the layout of make engine-area, on that top's lane views, as the B0 trials of its sign-off read
+# them. The flow's extraction reads the moved result wires at about twice the sign-off's capacitance, so hold and
+# transitions are judged on the sign-off's parasitics of that layout, a folder that ENGINE_AREA_B0_PARASITICS names.
+ENGINE_AREA_B0_DIR = build/engine_area_b0
+ENGINE_AREA_B0_PARASITICS ?=
+
+engine-area-b0:
+	@test -f "$(ENGINE_AREA_B0_PARASITICS)/SS.spef" -a -f "$(ENGINE_AREA_B0_PARASITICS)/FF.spef" \
+	  || { echo "engine-area-b0: ENGINE_AREA_B0_PARASITICS names no folder with the sign-off's SS.spef and FF.spef"; exit 1; }
+	$(MAKE) --no-print-directory engine-b0 ENGINE_B0_START=$(ENGINE_AREA_DIR) ENGINE_B0_DIR=$(ENGINE_AREA_B0_DIR) \
+	  ENGINE_B0_LANE_VIEW_DIR=$(ENGINE_AREA_DIR)/lane_views ENGINE_B0_PARASITICS=$(abspath $(ENGINE_AREA_B0_PARASITICS))
+
+.PHONY: lane-b0 lane-b0-views engine-b0 engine-area-b0 lane-b0-equivalence engine-b0-equivalence FORCE
 lane-b0: $(LANE_B0_DIR)/7_final.gds
 lane-b0-views: $(LANE_B0_VIEWS)
 engine-b0: $(ENGINE_B0_DIR)/7_final.gds
