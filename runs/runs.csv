@@ -33,3 +33,5 @@ engine-area-6,4709d30,smj_engine,"sign-off slack and electrical only",77.9,0,8.5
 engine-area-7,4709d30,smj_engine,"final, worktree trial, taken back",85.0,0,14.0,0,,,48854,engine_area_1.rst
 engine-area-8,044d4ee,smj_engine,"final, engine-area-6 byte for byte",75.8,0,14.8,0,,7621,48242,engine_area_1.rst
 engine-default-1,044d4ee,smj_engine,"final, routed results unchanged",39.9,0,15.0,0,,7723,55745,engine_area_1.rst
+engine-area-b0-2,af07f23,smj_engine,"B0 ECO on the sign-off's parasitics, 2 pins open",76.8,0,2.7,0,,7621,48242,engine_area_b0_1.rst
+area-b0-eco-1,af07f23,smj_engine,"B0 sign-off, frozen electrical slack goals only, failed",77.9,0,3.4,0,,7621,48242,engine_area_b0_1.rst

@@ -101,8 +101,12 @@ repeated only in the channels, and a spine of 50.472 um sized from the wires
 that stay in it. The die is 624.132 by 191.970 um (119,815 um2, 11.3% under
 release 1.0). Run engine-area-6 routed it with no marker and no overflow, and
 the sign-off's slack and electrical groups pass on it, but 408 load pins of the
-moved wires miss B0's 110 ps in the flow's extraction, and neither the B0 ECO
-nor the whole sign-off has run on it (`runs/engine_area_1.rst`). The flow's
+moved wires miss B0's 110 ps in the flow's extraction, which reads them at
+twice the sign-off's capacitance. Its B0 ECO, judged on the sign-off's
+parasitics (`make engine-area-b0`), resizes two cells and leaves two load pins
+at the ends of moved wires at 120.5 and 111.2 ps, and the sign-off's frozen
+check passes on that changed layout (`runs/engine_area_1.rst`,
+`runs/engine_area_b0_1.rst`). The whole sign-off has not run on it. The flow's
 default stays release 1.1's outline, and the target stands in
 `signoff/pending`.
 
@@ -170,6 +174,7 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make signoff` | A0 and B0 of both levels to GDS, the sign-off of all four configurations, the B0 equivalences and every own check of both revisions; `SIGNOFF_FLAGS=--record` or `--release` passes on |
 | `make lane-final`, `make engine-final` | A0 of the lane or the top from RTL to a routed database and GDS |
 | `make engine-area` | release 2.0's top, with the result buses over the lanes, into `build/engine_area/` |
+| `make engine-area-b0 ENGINE_AREA_B0_PARASITICS=DIR` | its B0 ECO, judged on the sign-off's SS and FF parasitics in DIR, into `build/engine_area_b0/` |
 | `make lane-b0`, `make engine-b0` | the B0 ECO of the lane or the top on its routed A0 database |
 | `make lane-b0-equivalence`, `make engine-b0-equivalence` | each B0 netlist proved equal to its A0 netlist |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and resolved SDC of A0 and B0 at both levels into `build/handoff/`, with the timing session script and a timing summary made from the handed-off files alone |
