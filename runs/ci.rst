@@ -83,3 +83,11 @@ the same way. It passed in 16 min 10 s, beside a sign-off run of the top::
    ci-lane-flow passed in 14 s
    ci-early passed in 245 s
    ci: 3 passed, 0 failed
+
+Run ci-7 took commit 55a072f, with the B0 ECO on the sign-off's parasitics,
+the same way. It passed in 17 min 52 s::
+
+   ci-function passed in 818 s
+   ci-lane-flow passed in 16 s
+   ci-early passed in 238 s
+   ci: 3 passed, 0 failed
