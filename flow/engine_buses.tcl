@@ -259,10 +259,11 @@ proc place_bus_repeaters {} {
       dict set track_of [lrange $wire 0 1] $track
       lappend order [lrange $wire 0 1]
     }
-    # The wires come down over the merge's lane east of its stream pins, the farthest track the farthest west, so that
-    # the run from the last channel and the drop add up to about the same on every wire.
-    # A landing buffer joins the region of its loads, which ends with the result pins.
+    # The wires come down over the merge's lane, the farthest track the farthest west, so that the run from the last
+    # channel and the drop add up to about the same capacitance on every wire. The landing span ends with the result
+    # pins and starts bus_landing_reach west of the lane's configuration pins.
     lassign [pin_span $host {cfg_* stat_* scan_* res_*}] land_x0 land_x1
+    set land_x0 [expr {$land_x0 - round($::bus_landing_reach * $::dbu)}]
     set landing_of [dict create]
     set count [llength $order]
     set k 0

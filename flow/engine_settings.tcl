@@ -137,6 +137,12 @@ set cell_padding 1
 # transit slice.
 set bus_repeater BUFx16f_ASAP7_75t_L
 set bus_spine_buffer BUFx12f_ASAP7_75t_L
+# In the sign-off's extraction a drop on M7 over the merge's lane carries about 0.23 fF a micron and a run on a reserved
+# M6 track 0.13. With the landings between the configuration pins and the end of the result pins, the wires on the
+# farthest tracks ran 75 um on M6 and 68 um down on M7 from the last channel, reached 27 fF, and two of them 111 and
+# 120 ps at SS. Landings up to 24 um further west bring those to about 23 fF and stop 8 um short of the stream-slice
+# cut, the spine's busiest.
+set bus_landing_reach 24.0
 set dont_use_cells {
   *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*
   DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* ICG*
