@@ -169,7 +169,6 @@ proc release_locked {locked} {
 }
 
 # wires of the signal nets on these cells, which detailed routing then lays anew
-# All signal nets on the cells, new ones too, join the session's list of rerouted nets.
 proc clear_wires {names} {
   set block [ord::get_db_block]
   set nets {}
@@ -179,7 +178,6 @@ proc clear_wires {names} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
         continue
       }
-      lappend ::rerouted_nets [$net getName]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         lappend nets [$net getName]
@@ -252,7 +250,6 @@ proc route_again {report} {
     }
     set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]]
     odb::dbWire_destroy [$net getWire]
-    lappend ::rerouted_nets [$net getName]
     puts "Detailed route: the wire of [$net getName] is cleared, since $pin had no access point"
   }
   fail "detailed routing stops on pins without an access point"

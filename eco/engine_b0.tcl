@@ -25,15 +25,7 @@ foreach name $lane_names {
 set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
 define_modes [concat $slow_libs $lane_lib_slow] [concat $fast_libs $lane_lib_fast]
 
-# Where a folder of the sign-off's SS and FF parasitics of the A0 layout is given, hold and transitions are judged on
-# them and not on the flow's extraction. On release 2.0's top the flow's extraction reads the moved result wires at
-# about twice the sign-off's capacitance, and 408 pins over 110 ps there against the sign-off's 7.
-set signoff_parasitics [expr {[info exists ::env(ENGINE_B0_PARASITICS)] ? $::env(ENGINE_B0_PARASITICS) : ""}]
-if {$signoff_parasitics eq ""} {
-  read_parasitics $start_dir/7_final_SS.spef $start_dir/7_final_FF.spef
-} else {
-  read_parasitics $signoff_parasitics/SS.spef $signoff_parasitics/FF.spef
-}
+read_parasitics $start_dir/7_final_SS.spef $start_dir/7_final_FF.spef
 set ::clock_tree_built 1
 read_mode_constraints
 source $platform_dir/setRC.tcl
@@ -51,10 +43,10 @@ report_violations A0 $reports/b0_violations_a0.txt
 set clock_cells [hold_clock_network]
 puts "Clock network: [llength $clock_cells] cells left as they are"
 
-# Hold is repaired to 8 ps of slack under the B0 constraints, since sign-off read the top's hold 7.6 ps under the
-# flow's at FF (engine-full-4). On the sign-off's parasitics it is repaired to 0 ps, where sign-off fails it.
+# Hold is repaired to 0 ps under the B0 constraints, where sign-off fails it. On parasitics from the same extraction
+# as the sign-off's, the ECO read the top's hold within 0.7 ps of the sign-off's at FF (engine-area-b0-2).
 # Transitions are mended with the A0 repair's margin under the limit.
-set hold_target [expr {$signoff_parasitics eq "" ? 8 : 0}]
+set hold_target 0
 set transition_target [expr {$repair_max_transition - $repair_slew_margin}]
 
 # A second round starts from the extracted wires of the first, where the first leaves a miss.
@@ -102,24 +94,14 @@ for {set round 1} {$round <= 2} {incr round} {
   write_db $build_dir/7_final.odb
   write_def $build_dir/7_final.def
 
-  # parasitics
-  # The kit has one set of extraction rules, so both corners' files hold the same parasitics.
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  foreach corner {SS FF} {
-    write_spef $build_dir/7_final_$corner.spef
+  # parasitics, from OpenROAD as in the flow's final stage
+  set ::env(ENGINE_EXTRACT_DEF) $build_dir/7_final.def
+  set ::env(ENGINE_EXTRACT_SPEF) $build_dir/7_final
+  if {[catch {exec openroad -threads $thread_count -no_init -no_splash -exit $flow_dir/engine_extract.tcl \
+      > $build_dir/logs/b0_extract_$round.log 2>@1}]} {
+    fail "extraction stopped, see $build_dir/logs/b0_extract_$round.log"
   }
-  if {$signoff_parasitics eq ""} {
-    read_parasitics $build_dir/7_final_SS.spef $build_dir/7_final_FF.spef
-  } else {
-    # The nets that B0 rerouted take the flow's extraction, and all others keep the sign-off's, which extraction
-    # leaves in the timer.
-    set rerouted [lsort -unique $rerouted_nets]
-    if {[llength $rerouted] > 0} {
-      write_spef -nets $rerouted $reports/b0_rerouted.spef
-      read_parasitics $reports/b0_rerouted.spef $reports/b0_rerouted.spef
-    }
-    puts "Round $round: [llength $rerouted] rerouted nets judged on the flow's extraction, all others on the sign-off's"
-  }
+  read_parasitics $build_dir/7_final_SS.spef $build_dir/7_final_FF.spef
   set violations $reports/b0_violations_round_$round.txt
   lassign [report_violations "Round $round" $violations] ends pins wns
   # A second round would find nothing that it may change when no hold end is left and no more pins are over than

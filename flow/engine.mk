@@ -51,7 +51,8 @@ engine_inputs_route = $(ENGINE_DIR)/5_cts.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) 
   $(ENGINE_COMMON) runs/signoff.csv flow/bus_routes.py
 engine_inputs_detail = $(ENGINE_DIR)/6_global.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_detail.tcl $(ENGINE_TIMING) \
   $(ENGINE_COMMON)
-engine_inputs_final = $(ENGINE_DIR)/6_route.odb $(ENGINE_SDC) flow/engine_final.tcl $(ENGINE_TIMING) $(ENGINE_COMMON)
+engine_inputs_final = $(ENGINE_DIR)/6_route.odb $(ENGINE_DIR)/6_route.def $(ENGINE_SDC) flow/engine_final.tcl \
+  flow/engine_extract.tcl $(ENGINE_TIMING) $(ENGINE_COMMON)
 engine_inputs_gds = $(ENGINE_DIR)/7_final.def $(LANE_VIEW_DIR)/smj_lane.gds $(LANE_VIEW_DIR)/smj_lane.lef flow/engine_gds.py \
   flow/engine_picture.tcl
 
@@ -110,7 +111,17 @@ $(ENGINE_DIR)/6_global.odb: $(ENGINE_DIR)/stamps/route.sum
 $(ENGINE_DIR)/6_route.odb: $(ENGINE_DIR)/stamps/detail.sum
 	$(call engine_layout,engine_detail,6_route)
 
+# The router's own extraction read the result wires over the lanes at 1.8 times the capacitance that OpenROAD's gives
+# from the same rules and layout (run extract-probe-1), and other nets 8% higher. The top's parasitics come from
+# OpenROAD, on the routed DEF, which the final stage writes again unchanged.
+define engine_extract
+	ENGINE_EXTRACT_DEF=$(1) ENGINE_EXTRACT_SPEF=$(2) openroad -threads $(ENGINE_THREADS) -no_init -no_splash -exit \
+	  flow/engine_extract.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
+
 $(ENGINE_DIR)/7_final.odb: $(ENGINE_DIR)/stamps/final.sum
+	@mkdir -p $(ENGINE_DIR)/logs
+	$(call engine_extract,$(ENGINE_DIR)/6_route.def,$(ENGINE_DIR)/7_final,$(ENGINE_DIR)/logs/7_extract.log)
 	$(call engine_layout,engine_final,7_final)
 
 # The GDS merges the kit's cells and the lane's GDS into the final DEF. The SRAMs stay black boxes inside the lanes.

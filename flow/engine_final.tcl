@@ -11,13 +11,9 @@ write_def $build_dir/7_final.def
 write_verilog -remove_cells [list $tap_master {*}$filler_cells] $build_dir/7_final.v
 write_verilog -include_pwr_gnd $build_dir/7_final_power.v
 
-# parasitics
-# The kit has one set of extraction rules, so both corners' files hold the same parasitics. Each corner reads its own.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# parasitics of flow/engine_extract.tcl, each corner its own
 foreach corner {ss ff} {
-  set spef $build_dir/7_final_[string toupper $corner].spef
-  write_spef $spef
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $build_dir/7_final_[string toupper $corner].spef
 }
 
 # timing from the written parasitics
