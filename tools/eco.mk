@@ -7,10 +7,8 @@ LANE_B0_DIR ?= build/lane_b0
 ENGINE_B0_START ?= $(ENGINE_DIR)
 ENGINE_B0_DIR ?= build/engine_b0
 LANE_B0_VIEW_DIR = $(ENGINE_B0_DIR)/lane_views
-# The top's ECO reads the lane's views from here, and its hold and transitions are judged on the flow's extraction of
-# the A0 layout unless ENGINE_B0_PARASITICS names a folder of the sign-off's SS.spef and FF.spef of that layout.
+# The top's ECO reads the lane's views from here.
 ENGINE_B0_LANE_VIEW_DIR ?= $(LANE_B0_VIEW_DIR)
-ENGINE_B0_PARASITICS ?=
 LANE_B0_SDC = constraints/smj_lane_b0.sdc
 LANE_B0_SHIFT_SDC = constraints/smj_lane_shift_b0.sdc
 ENGINE_B0_SDC = constraints/smj_engine_b0.sdc
@@ -33,7 +31,7 @@ engine_b0_inputs_eco = $(ENGINE_B0_START)/7_final.odb $(ENGINE_B0_START)/7_final
   $(ENGINE_B0_START)/7_final_FF.spef $(ENGINE_B0_SDC) $(ENGINE_B0_SHIFT_SDC) $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) \
   $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib \
   $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_FF.lib eco/engine_b0.tcl eco/common.tcl $(ENGINE_COMMON) flow/lane_checks.tcl \
-  tools/tools.mk tools/eco.mk $(if $(ENGINE_B0_PARASITICS),$(ENGINE_B0_PARASITICS)/SS.spef $(ENGINE_B0_PARASITICS)/FF.spef)
+  flow/engine_extract.tcl tools/tools.mk tools/eco.mk
 engine_b0_inputs_gds = $(ENGINE_B0_DIR)/7_final.def $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.gds \
   $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef flow/engine_gds.py
 engine_b0_inputs_equivalence = $(ENGINE_B0_START)/7_final.v $(ENGINE_B0_DIR)/7_final.v \
@@ -103,7 +101,7 @@ $(LANE_B0_VIEW_DIR)/smj_lane.gds: $(ENGINE_B0_DIR)/stamps/views.sum
 # engine top
 engine_b0_settings = ENGINE_BUILD=$(ENGINE_B0_DIR) ENGINE_B0_START=$(ENGINE_B0_START) ENGINE_B0_SDC=$(ENGINE_B0_SDC) \
   ENGINE_B0_SHIFT_SDC=$(ENGINE_B0_SHIFT_SDC) ENGINE_THREADS=$(ENGINE_THREADS) \
-  ENGINE_HOLD_OPTIONS="$(ENGINE_HOLD_OPTIONS)" ENGINE_B0_PARASITICS=$(ENGINE_B0_PARASITICS) \
+  ENGINE_HOLD_OPTIONS="$(ENGINE_HOLD_OPTIONS)" \
   LANE_LEF=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef LANE_LIB_SLOW=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib \
   LANE_LIB_FAST=$(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_FF.lib
 
@@ -143,20 +141,7 @@ $(LANE_B0_DIR)/equivalence/verdict.txt: $(LANE_B0_DIR)/stamps/equivalence.sum
 $(ENGINE_B0_DIR)/equivalence/verdict.txt: $(ENGINE_B0_DIR)/stamps/equivalence.sum
 	$(call b0_equivalence,$(ENGINE_B0_DIR),$(ENGINE_B0_START),$(ENGINE_B0_EQUIVALENCE_LIBRARIES),engine,$(ENGINE_THREADS))
 
-# release 2.0's top
-# Its B0 starts from the layout of make engine-area, on that top's lane views, as the B0 trials of its sign-off read
-# them. The flow's extraction reads the moved result wires at about twice the sign-off's capacitance, so hold and
-# transitions are judged on the sign-off's parasitics of that layout, a folder that ENGINE_AREA_B0_PARASITICS names.
-ENGINE_AREA_B0_DIR = build/engine_area_b0
-ENGINE_AREA_B0_PARASITICS ?=
-
-engine-area-b0:
-	@test -f "$(ENGINE_AREA_B0_PARASITICS)/SS.spef" -a -f "$(ENGINE_AREA_B0_PARASITICS)/FF.spef" \
-	  || { echo "engine-area-b0: ENGINE_AREA_B0_PARASITICS names no folder with the sign-off's SS.spef and FF.spef"; exit 1; }
-	$(MAKE) --no-print-directory engine-b0 ENGINE_B0_START=$(ENGINE_AREA_DIR) ENGINE_B0_DIR=$(ENGINE_AREA_B0_DIR) \
-	  ENGINE_B0_LANE_VIEW_DIR=$(ENGINE_AREA_DIR)/lane_views ENGINE_B0_PARASITICS=$(abspath $(ENGINE_AREA_B0_PARASITICS))
-
-.PHONY: lane-b0 lane-b0-views engine-b0 engine-area-b0 lane-b0-equivalence engine-b0-equivalence FORCE
+.PHONY: lane-b0 lane-b0-views engine-b0 lane-b0-equivalence engine-b0-equivalence FORCE
 lane-b0: $(LANE_B0_DIR)/7_final.gds
 lane-b0-views: $(LANE_B0_VIEWS)
 engine-b0: $(ENGINE_B0_DIR)/7_final.gds
