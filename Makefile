@@ -48,8 +48,8 @@ ci-function-lane ci-function-engine: ci-function-%:
 # the lane through placement, its equivalence and its floorplan targets
 ci-lane-flow: lane-place lane-equivalence lane-floorplan-check
 
-# constraints and taps of each level before routing
-ci-early: lane-place engine-place
+# constraints and taps of each level before routing, and the top's outline
+ci-early: lane-place engine-place engine-floorplan-check
 	signoff run signoff/smj_lane.toml --early build/lane/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_early
 	signoff run signoff/smj_engine.toml --early build/engine/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine_early
 

@@ -5,10 +5,9 @@ ENGINE_SHIFT_SDC = constraints/smj_engine_shift.sdc
 ENGINE_COMMON = flow/engine_settings.tcl flow/engine_buses.tcl
 ENGINE_TIMING = flow/engine_timing.tcl flow/common.tcl flow/lane_checks.tcl tools/engine_hooks.tcl $(LANE_VIEW_DIR)/smj_lane_FF.lib
 ENGINE_THREADS ?= 6
-# Release 1.1's top runs every result bus in the spine. ENGINE_RESULT_BUSES = lanes builds release 2.0's top, with the
-# longest buses over the lanes, which make engine-area does in a folder of its own.
-ENGINE_RESULT_BUSES ?= spine
-ENGINE_AREA_DIR = build/engine_area
+# The longest result buses cross the lanes on their reserved tracks. ENGINE_RESULT_BUSES = spine builds the layout of
+# release 1.1, with every result bus in a taller spine.
+ENGINE_RESULT_BUSES ?= lanes
 
 LANE_VIEW_SOURCE ?= $(LANE_DIR)/7_final.odb
 LANE_GDS_SOURCE ?= $(LANE_DIR)/7_final.gds
@@ -131,10 +130,7 @@ $(ENGINE_DIR)/7_final.gds: $(ENGINE_DIR)/stamps/gds.sum
 	ENGINE_PICTURE_STAGE=7_final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/engine_picture.tcl \
 	  > $(ENGINE_DIR)/logs/7_picture.log 2>&1 || { tail -20 $(ENGINE_DIR)/logs/7_picture.log; exit 1; }
 
-engine-area:
-	$(MAKE) --no-print-directory engine-final ENGINE_DIR=$(ENGINE_AREA_DIR) ENGINE_RESULT_BUSES=lanes
-
-.PHONY: lane-views engine-area engine-synth engine-floorplan engine-place engine-cts engine-route engine-detail engine-final FORCE
+.PHONY: lane-views engine-synth engine-floorplan engine-place engine-cts engine-route engine-detail engine-final FORCE
 lane-views: $(LANE_VIEWS)
 engine-synth: $(ENGINE_DIR)/1_synth.v
 engine-floorplan: $(ENGINE_DIR)/3_pdn.odb

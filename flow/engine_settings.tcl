@@ -33,10 +33,10 @@ set core_margin 1.08
 set west_column 20.0
 set east_column 15.0
 # result buses
-# Release 1.1 runs every result bus in the spine. With ENGINE_RESULT_BUSES set to lanes, the buses of the lanes farthest
-# from the merge cross the lanes on their reserved M6 tracks and the spine is sized for the wires that stay in it, as
-# the plan's release 2.0 sets out. That outline is not signed off yet.
-set buses_over_lanes [expr {[info exists ::env(ENGINE_RESULT_BUSES)] && $::env(ENGINE_RESULT_BUSES) eq "lanes"}]
+# The buses of the lanes farthest from the merge cross the lanes on their reserved M6 tracks, and the spine is sized for
+# the wires that stay in it, as the plan's release 2.0 sets out. With ENGINE_RESULT_BUSES set to spine, every result bus
+# runs in the spine of release 1.1.
+set buses_over_lanes [expr {![info exists ::env(ENGINE_RESULT_BUSES)] || $::env(ENGINE_RESULT_BUSES) ne "spine"}]
 
 # The spine carries six result buses and about 80 configuration and status wires west of lanes 3 and 7.
 # Half of its M4 and M6 tracks are left to its own cells and a third of the lanes' M6 tracks is free.
