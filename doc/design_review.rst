@@ -179,7 +179,10 @@ hand-off.
        kept out of that repair, and their nets judged on global-route
        parasitics.
      - run engine-area-6, repeaters by kind and the moved nets' transitions
-       at SS. Open: 408 load pins over B0's 110 ps on the flow's extraction
+       at SS, and run engine-area-9, whose landing buffers spread further
+       west and whose parasitics come from the same extraction as the
+       sign-off's. The sign-off's worst slew is 107.2 ps at SS there
+       (area9-a0-1), under B0's 110 ps
    * - A4
      - minor
      - The hand-off timing ran one corner a session, the register nearest the

@@ -13,14 +13,18 @@ clock, reset, test and power the engine.
 Outline and pins
 ----------------
 
-The die is 624.132 by 216.540 um (135,150 um2), as built in run engine-full-2
-and unchanged since. The outline is frozen for B0. The eight lanes, 139.32 by
-69.66 um each, stand in two rows of four with a spine of 75.048 um between the
-rows and channels of 9.864 um between the lanes. Lanes 0 to 3 form the upper
-row, mirrored about the x axis, and lanes 4 to 7 the lower row, so every
-lane's pin edge faces the spine.
+The die is 624.132 by 191.970 um (119,815 um2), as built in run engine-area-9,
+and both revisions share this outline. The eight lanes, 139.32 by 69.66 um
+each, stand in two rows of four with a spine of 50.472 um between the rows and
+channels of 9.864 um between the lanes. Lanes 0 to 3 form the upper row,
+mirrored about the x axis, and lanes 4 to 7 the lower row, so every lane's pin
+edge faces the spine.
 
-.. list-table:: Lower-left corners of the lanes in run engine-full-5
+The outline of releases 1.0 and 1.1, 624.132 by 216.540 um with a spine of
+75.048 um that carried every result bus, is still built with
+``ENGINE_RESULT_BUSES = spine`` but is no longer the flow's default.
+
+.. list-table:: Lower-left corners of the lanes in run engine-area-9
    :header-rows: 1
 
    * - lanes
@@ -29,24 +33,24 @@ lane's pin edge faces the spine.
      - y, lower row
    * - 0 and 4
      - 21.168 um
-     - 145.796 um
+     - 121.220 um
      - 1.088 um
    * - 1 and 5
      - 170.352 um
-     - 145.796 um
+     - 121.220 um
      - 1.088 um
    * - 2 and 6
      - 319.536 um
-     - 145.796 um
+     - 121.220 um
      - 1.088 um
    * - 3 and 7
      - 468.720 um
-     - 145.796 um
+     - 121.220 um
      - 1.088 um
 
 The engine's LEF gives the exact shape, layer and position of every pin. The
-table gives where each group stands on the die edge in run engine-full-5. The
-pins are frozen for B0, so both revisions share them.
+table gives where each group stands on the die edge in run engine-area-9. The
+B0 ECO keeps the pins, so both revisions share them.
 
 .. list-table::
    :header-rows: 1
@@ -68,22 +72,22 @@ pins are frozen for B0, so both revisions share them.
    * - ``res0_*``
      - east
      - M4 and M6
-     - y = 115.856 to 138.896 um
+     - y = 98.124 to 114.924 um
    * - ``res1_*``
      - east
      - M4 and M6
-     - y = 77.580 to 93.712 um
+     - y = 77.200 to 95.916 um
    * - ``s_axil_*``, ``clk``, ``cfg_clk``, ``rst_n``, ``cfg_rst_n``,
        ``scan_en``, ``test_mode``
      - west
      - M4 and M6
-     - y = 104.720 to 126.480 um, except bits 1 and 0 of ``s_axil_awaddr``
-       and ``s_axil_araddr`` at y = 214.160 to 214.288 um, which the engine
+     - y = 91.884 to 108.012 um, except bits 1 and 0 of ``s_axil_awaddr``
+       and ``s_axil_araddr`` at y = 189.584 to 189.712 um, which the engine
        does not read
    * - ``scan_in``, ``scan_out``
      - west
      - M4 and M6
-     - y = 2.192 to 214.092 um
+     - y = 2.192 to 189.516 um
    * - ``VDD``, ``VSS``
      - over the die
      - M9
@@ -342,31 +346,56 @@ gives.
    * - layer
      - the top's use over a lane
    * - M6
-     - short jogs that reach the lane's pins, on the tracks that the lane
-       keeps open
+     - short jogs that reach the lane's pins, and the moved result wires
+       across the lane rows, on the tracks that the lane keeps open
    * - M7
-     - the fabric stream wires from the die edge to the stream slices, and the
-       supply straps that land on the lane's M6 pins
+     - the fabric stream wires from the die edge to the stream slices, the
+       moved result wires' climbs over the result pins of lanes 0, 1, 4 and 5
+       and their drops over lanes 3 and 7, and the supply straps that land on
+       the lane's M6 pins
    * - M8, M9
      - supply straps
 
-The long buses between the lanes and the merge run in the spine between the
-two lane rows. No cell of the top stands over a lane. A wire that crosses
-lanes is repeated only in the channels, one lane step (149.184 um) apart, by
-buffers sized for the B0 transition limit. The fabric stream wires cross only
-their own lane and are not repeated.
+Most buses between the lanes and the merge run in the spine between the two
+lane rows. The result outputs of the lanes farthest from the merge cross the
+lanes instead, 298 wires in each row. These are all 195 result outputs of
+lane 0 (lane 4) and 103 of lane 1 (lane 5), while ``res_tready`` stays in the
+spine. Each moved wire starts at a ``BUFx12f_ASAP7_75t_L`` in the spine under
+its lane pin and climbs on M7 over its own lane's result pins to its reserved
+M6 track, the same track over every lane of its row. It crosses the lanes on
+that track, with a ``BUFx16f_ASAP7_75t_L`` repeater in every channel level
+with the track, and comes down on M7 over lane 3 (lane 7) to a
+``BUFx12f_ASAP7_75t_L`` landing buffer in the spine above the merge. The
+landing buffers stand between 24 um west of that lane's configuration pins and
+the east end of its result pins. The 1,582 repeaters, 596 pin buffers and 596
+landing buffers are fixed and kept out of repair.
 
-.. list-table:: the top's M6 wires in run engine-route-1
+No cell of the top stands over a lane. A wire that crosses lanes is repeated
+only in the channels, one lane step (149.184 um) apart, by buffers sized for
+the B0 transition limit. The fabric stream wires cross only their own lane and
+are not repeated.
+
+.. list-table:: the top's M6 wires in run engine-area-9
    :header-rows: 1
 
    * - figure
      - value
    * - nets with M6 wires over the lanes
-     - 1,509, 9,442 um in all
+     - 4,136, 217,848 um in all
+   * - moved result wires among them
+     - 2,499 of the 3,370 moved nets, 208,530 um on the reserved tracks
    * - M6 wire in the spine
-     - 195,232 um
-   * - M6 use in global route, all of the top
-     - 16.29% of 2,164,840 track units
+     - 140,460 um
+
+The moved nets are the 596 lane outputs into the pin buffers and the 2,774
+nets from the pin buffers to the merge. The router keeps 86% of their M6 over
+the lanes on the track that carries most of each net, and jogs the rest onto
+other reserved tracks nearby (run engine-area-9). Release 1.0's top carried
+1,509 nets and 9,442 um of M6 over the lanes (run engine-route-1).
+
+The top's parasitics come from OpenROAD's extraction, because the router's own
+extraction read the moved wires at about 1.8 times the capacitance that the
+sign-off finds (run extract-probe-1).
 
 Scan and test
 -------------

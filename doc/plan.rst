@@ -649,8 +649,8 @@ As built, the spine is 75.048 um high and the channels 9.864 um wide, which
 gives a die of 624.132 by 216.540 um (135,150 um2, run engine-full-2). With a
 spine of 47 or 59 um the buses past lanes 3 and 7 fell to M2 and the global
 route overflowed, or detailed routing stalled near 950 markers (run
-engine-full-1). The outline is unchanged since, frozen for B0 and locked as a
-goal of at most 135,150 um2 of die area.
+engine-full-1). That outline served releases 1.0 and 1.1, frozen for B0 and
+locked as a goal of at most 135,150 um2 of die area.
 
 For release 2.0 the result buses of the lanes farthest from the merge leave
 the spine for the lanes' reserved M6 tracks. Each row moves 298 wires, four
@@ -664,9 +664,16 @@ six cuts, at the channels west of lanes 1 to 3 and amid their stream slices,
 each keeping the wires per micron that the global route of engine-route-1
 carried there. The binding cut is amid the stream slices of lanes 1 and 5,
 where 800 of 1,190 wires stay, which gives a spine of 50.472 um and a die of
-624.132 by 191.970 um (119,815 um2, run engine-area-6). ``make engine-area``
-builds this top beside the released one. It is not yet signed off, so the
-flow's default outline and the locked goal stay those of release 1.0.
+624.132 by 191.970 um (119,815 um2, run engine-area-6). This is the flow's
+outline from release 2.0 on. ``ENGINE_RESULT_BUSES = spine`` still builds
+the outline of release 1.1.
+
+The drop to the landing buffer carries more capacitance a micron on M7 over
+the merge's lane than the run on M6, about 0.23 against 0.13 fF in the
+sign-off's extraction. The landing buffers therefore spread from 24 um west of
+that lane's configuration pins to the end of its result pins, the wires on the
+tracks farthest from the spine landing furthest west, which keeps every last
+piece under 24.5 fF (run engine-area-9).
 
 Each lane's stream slices are placed in the spine beside its input pins, and
 the transit slices and merge of each port under the result pins of lanes 3 and
@@ -699,6 +706,12 @@ apart. A ``BUFx8_ASAP7_75t_L`` driving 146.6 um of M6 to the next one gives
 resistance and capacitance without vias or coupling. That is under the B0 limit
 of 110 ps. A ``BUFx4_ASAP7_75t_L`` gives 113 ps, so the repeaters over lanes are
 ``BUFx8`` or larger. These are planning estimates.
+
+As built, a lane step is 149.184 um. A moved wire's repeater in each channel
+is a ``BUFx16f_ASAP7_75t_L``, since from a ``BUFx12f`` half of the far ends
+reached 110 to 120 ps with a moved wire on each side. The buffers in the
+spine, under each lane pin and above the merge, are ``BUFx12f_ASAP7_75t_L``.
+All are placed by script, fixed and kept out of repair (run engine-area-6).
 
 Power
 -----
@@ -951,10 +964,12 @@ Differences from the first plan
      - 373 of 1,088 (34.3%, run lane-route-3)
    * - spine
      - about 45 um
-     - 75.048 um, since narrower spines overflowed at global route
+     - 75.048 um in releases 1.0 and 1.1, since narrower spines overflowed at
+       global route, and 50.472 um from release 2.0, with the longest result
+       buses over the lanes
    * - engine die
      - about 665 by 195 um
-     - 624.132 by 216.540 um
+     - 624.132 by 216.540 um, and 624.132 by 191.970 um from release 2.0
    * - repeater spacing over lanes
      - about 158 um
      - 149.184 um, one lane step of the built die

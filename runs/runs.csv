@@ -35,3 +35,8 @@ engine-area-8,044d4ee,smj_engine,"final, engine-area-6 byte for byte",75.8,0,14.
 engine-default-1,044d4ee,smj_engine,"final, routed results unchanged",39.9,0,15.0,0,,7723,55745,engine_area_1.rst
 engine-area-b0-2,af07f23,smj_engine,"B0 ECO on the sign-off's parasitics, 2 pins open",76.8,0,2.7,0,,7621,48242,engine_area_b0_1.rst
 area-b0-eco-1,af07f23,smj_engine,"B0 sign-off, frozen electrical slack goals only, failed",77.9,0,3.4,0,,7621,48242,engine_area_b0_1.rst
+extract-probe-1,84d6bd6,smj_engine,"extraction of engine-area-8 in the router and in OpenROAD, result_wire1110 37.0 against 18.6 fF",,,,,,,,engine_area_2.rst
+engine-area-9,9a41e31,smj_engine,"final, landings 24 um further west, OpenROAD extraction",29.5,0,7.5,0,,7756,50800,engine_area_2.rst
+area9-a0-1,9a41e31,smj_engine,"sign-off slack and electrical only, worst slew 107.2 ps",29.5,0,6.9,0,,7756,50800,engine_area_2.rst
+engine-area-b0-3,9a41e31,smj_engine,"B0 ECO on engine-area-9, 0 cells changed",29.5,0,,0,,7756,50800,engine_area_2.rst
+area9-b0-1,9a41e31,smj_engine,"B0 sign-off slack and electrical only, worst slew 107.2 ps",29.5,0,1.9,0,,7756,50800,engine_area_2.rst
