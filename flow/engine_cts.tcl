@@ -164,8 +164,8 @@ source $flow_dir/scan_order.tcl
 repair_engine_design -placement
 legalize
 # fabric input delays
-# An input whose loads all miss the hold margin gets one delay cell amid its loads, named as hold repair names its
-# buffers. Beside the port's buffer, its weak output drove the wire to the slice at over 200 ps.
+# An input whose loads all fall short of the hold margin and the fabric lead gets one delay cell amid its loads, named
+# as hold repair names its buffers. Beside the port's buffer, its weak output drove the wire to the slice at over 200 ps.
 estimate_parasitics -placement
 set delayed 0
 foreach port [get_ports {outer_t* inner_t*} -filter "direction == input"] {
@@ -180,7 +180,7 @@ foreach port [get_ports {outer_t* inner_t*} -filter "direction == input"] {
   set loads [get_pins -of_objects $net -filter "direction == input"]
   foreach load $loads {
     set paths [find_timing_paths -path_delay min -through $load -scenes ff]
-    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $hold_margin} {
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $hold_margin + $fabric_hold_lead} {
       set missed 0
     }
     lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y

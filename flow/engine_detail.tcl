@@ -30,6 +30,7 @@ report_engine_timing "Detailed route"
 
 # hold on extracted wires
 # Hold moves by a few ps from global to detailed routes, so it is repaired once more where it misses the margin.
+lead_fabric_inputs
 set missed [hold_ends_within $hold_margin]
 if {$missed > 0} {
   set_max_transition $repair_max_transition [current_design]
@@ -38,6 +39,8 @@ if {$missed > 0} {
   unset_dont_use $hold_buffer_cells
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   set_dont_use $hold_buffer_cells
+  read_level_constraints
+  set_max_transition $repair_max_transition [current_design]
   legalize
   global_route -end_incremental
   if {$buses_over_lanes} {
@@ -49,6 +52,8 @@ if {$missed > 0} {
   time_extracted
   report_engine_timing "Hold on extracted wires"
   puts "Hold on extracted wires: $added hold buffers for $missed ends"
+} else {
+  read_level_constraints
 }
 
 # transitions after the hold repair

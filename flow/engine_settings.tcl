@@ -183,6 +183,12 @@ set repair_wire_length 80
 # Hold is repaired to 15 ps, above the B0 revision's 10. The sign-off read the fabric inputs into the stream slices
 # about 12 ps worse than the flow did, and missed hold there by 1.5 ps at FF after a repair to 10 ps.
 set hold_margin 15
+# The fabric inputs' budgets count from the register nearest the mean clock arrival. Timed flat, that mean takes in
+# the lanes' registers, which come about 30 ps before the top's own at FF, and an input into a stream slice repaired
+# to 15 ps read -0.2 ps there (signoff-clean-2), -5.2 ps under B0. The fabric inputs' delay cells and the last hold
+# repair on extracted wires take the inputs' earliest arrival this much before the top's own reference. In every hold
+# repair the margin took 8.3% of the cell area in hold buffers (engine-lead-1).
+set fabric_hold_lead 25
 set hold_repair_options [expr {[info exists ::env(ENGINE_HOLD_OPTIONS)] ? $::env(ENGINE_HOLD_OPTIONS) : ""}]
 # The kit's hold buffers are barred with the other thin cells, but they give the most delay for their area.
 set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -174,6 +174,12 @@ proc remove_hold_buffers {names} {
   return [llength $names]
 }
 
+# The SDC's own budgets come back with read_level_constraints.
+proc lead_fabric_inputs {} {
+  set inputs [get_ports {outer_t* inner_t*} -filter "direction == input"]
+  set_input_delay -min [expr {-$::fabric_hold_lead}] {*}[at_mean_arrival core_clk] $inputs
+}
+
 proc repair_engine_hold {parasitics} {
   estimate_parasitics $parasitics
   return [repair_hold]
