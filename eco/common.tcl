@@ -358,7 +358,7 @@ proc mend_transitions {target limit} {
   foreach name $open {
     puts "Transitions: $name is left open"
   }
-  return [list $resized $buffered [llength $open]]
+  return [list $resized $buffered [llength $open] $open]
 }
 
 # Hold ends that repair leaves under the target get a delay cell at the endpoint, the largest that setup allows up to

@@ -49,19 +49,33 @@ puts "Clock network: [llength $clock_cells] cells left as they are"
 set hold_target 0
 set transition_target [expr {$repair_max_transition - $repair_slew_margin}]
 
-# A second round starts from the extracted wires of the first, where the first leaves a miss.
-for {set round 1} {$round <= 2} {incr round} {
+# A further round starts from the extracted wires of the last, where that leaves a miss. A moved wire laid again can
+# push a neighbour off its track, which the next round lays again.
+for {set round 1} {$round <= 3} {incr round} {
   set before [cell_places]
   remove_fillers
   global_route -start_incremental
 
   # transitions
   # Transitions are mended ahead of hold, whose repair then sees the stronger drivers. The test inputs are freed
-  # while transitions are read, as sign-off reads them. The moved result wires' buffers are dont_touch and their
-  # nets stay open: the far end's transition there is the wire's, and a reroute would lose the wire's track.
+  # while transitions are read, as sign-off reads them. The moved result wires' buffers are dont_touch, and the far
+  # end's transition there is the wire's. Where the detailed router wove such a wire across several reserved tracks,
+  # its wire is cleared and laid again from the guide of its own track, which the database keeps.
   unset_case_analysis [get_ports $case_ports]
-  lassign [mend_transitions $transition_target $repair_max_transition] resized buffered open
+  lassign [mend_transitions $transition_target $repair_max_transition] resized buffered open open_nets
   read_func_constraints
+  set relaid 0
+  foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [regexp {^result_wire\d+$} $name] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr relaid
+    }
+  }
+  if {$relaid > 0} {
+    puts "Transitions: $relaid moved result wires laid again"
+    incr open -$relaid
+  }
 
   # hold
   # Many hold ends are head registers that are setup-critical too. Repair keeps every setup slack, and a delay cell
@@ -104,8 +118,8 @@ for {set round 1} {$round <= 2} {incr round} {
   read_parasitics $build_dir/7_final_SS.spef $build_dir/7_final_FF.spef
   set violations $reports/b0_violations_round_$round.txt
   lassign [report_violations "Round $round" $violations] ends pins wns
-  # A second round would find nothing that it may change when no hold end is left and no more pins are over than
-  # the nets that this round left open.
+  # Another round would find nothing that it may change when no hold end is left and no more pins are over than
+  # the nets that this round left open and did not lay again.
   if {$ends == 0 && $pins <= $open} {
     break
   }
