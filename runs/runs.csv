@@ -40,3 +40,8 @@ engine-area-9,9a41e31,smj_engine,"final, landings 24 um further west, OpenROAD e
 area9-a0-1,9a41e31,smj_engine,"sign-off slack and electrical only, worst slew 107.2 ps",29.5,0,6.9,0,,7756,50800,engine_area_2.rst
 engine-area-b0-3,9a41e31,smj_engine,"B0 ECO on engine-area-9, 0 cells changed",29.5,0,,0,,7756,50800,engine_area_2.rst
 area9-b0-1,9a41e31,smj_engine,"B0 sign-off slack and electrical only, worst slew 107.2 ps",29.5,0,1.9,0,,7756,50800,engine_area_2.rst
+signoff-clean-2,9a41e31,both,"make signoff from a clean checkout, flat timing failed",29.5,0,6.9,0,0,7756,50800,fabric_hold_1.rst
+engine-lead-1,a91eb85,smj_engine,"final, fabric lead in every hold repair, hold buffers 8.27%",30.2,0,12.5,0,,,53693,fabric_hold_1.rst
+engine-lead-2,a91eb85,smj_engine,"final, fabric lead in delay cells and last repair, flat hold +9.3 ps",30.2,0,14.2,0,,7892,52262,fabric_hold_1.rst
+engine-lead2-b0-1,a91eb85,smj_engine,"B0 ECO on engine-lead-2, 4 moved wires left open",30.2,0,,0,,,52262,fabric_hold_1.rst
+engine-lead2-b0-2,314a5f2,smj_engine,"B0 ECO on engine-lead-2, 5 moved wires laid again, 0 pins over",30.2,0,,0,,,52262,fabric_hold_1.rst
