@@ -13,18 +13,18 @@ clock, reset, test and power the engine.
 Outline and pins
 ----------------
 
-The die is 624.132 by 191.970 um (119,815 um2), as built in run engine-area-9,
-and both revisions share this outline. The eight lanes, 139.32 by 69.66 um
-each, stand in two rows of four with a spine of 50.472 um between the rows and
-channels of 9.864 um between the lanes. Lanes 0 to 3 form the upper row,
-mirrored about the x axis, and lanes 4 to 7 the lower row, so every lane's pin
-edge faces the spine.
+The die is 624.132 by 191.970 um (119,815 um2), as built in run
+signoff-clean-4, and both revisions share this outline. The eight lanes, 139.32
+by 69.66 um each, stand in two rows of four with a spine of 50.472 um between
+the rows and channels of 9.864 um between the lanes. Lanes 0 to 3 form the
+upper row, mirrored about the x axis, and lanes 4 to 7 the lower row, so every
+lane's pin edge faces the spine.
 
 The outline of releases 1.0 and 1.1, 624.132 by 216.540 um with a spine of
 75.048 um that carried every result bus, is still built with
 ``ENGINE_RESULT_BUSES = spine`` but is no longer the flow's default.
 
-.. list-table:: Lower-left corners of the lanes in run engine-area-9
+.. list-table:: Lower-left corners of the lanes in run signoff-clean-4
    :header-rows: 1
 
    * - lanes
@@ -49,8 +49,8 @@ The outline of releases 1.0 and 1.1, 624.132 by 216.540 um with a spine of
      - 1.088 um
 
 The engine's LEF gives the exact shape, layer and position of every pin. The
-table gives where each group stands on the die edge in run engine-area-9. The
-B0 ECO keeps the pins, so both revisions share them.
+table gives where each group stands on the die edge in run signoff-clean-4.
+The B0 ECO keeps the pins, so both revisions share them.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +207,10 @@ In shift mode ``clk`` carries the 100 MHz scan clock, and ``test_mode`` puts it
 on the configuration registers, so ``cfg_clk`` may then stop. The engine's
 Liberty arcs count from its clock pins, so its own insertion delay is inside
 them. The mean arrival at the top's registers, for balancing the chip's clock
-tree, moves with each layout.
+tree, moves with each layout. The two revisions of run signoff-clean-4 agree on
+it to 0.01 ps.
 
-.. list-table:: Mean clock arrival at the top's registers, from the sign-off of run engine-full-5
+.. list-table:: Mean clock arrival at the top's registers, from the sign-off of run signoff-clean-4
    :header-rows: 1
 
    * - clock
@@ -217,13 +218,13 @@ tree, moves with each layout.
      - TT
      - FF
    * - ``core_clk``, and ``scan_clk`` in shift mode
-     - 507 ps
+     - 506 ps
      - 385 ps
-     - 316 ps
+     - 317 ps
    * - ``cfg_clk``
-     - 519 ps
-     - 387 ps
-     - 313 ps
+     - 502 ps
+     - 375 ps
+     - 303 ps
 
 Resets
 ------
@@ -315,12 +316,12 @@ to the engine's pins comes on top of it.
    * - top
      - M9 pins to the lanes' M6 pins
      - 2% (12.6 mV)
-     - 1.27%
+     - 1.28%
      - 1.26%
-     - engine-full-5
+     - signoff-clean-4
 
-The engine draws 201.2 mW at the slow corner on the testbench's sustained
-workload (run engine-full-5). That figure includes the eight lanes at
+The engine draws 201.0 mW at the slow corner on the testbench's sustained
+workload (run signoff-clean-4). That figure includes the eight lanes at
 24.08 mW each from their own run (lane-full-8), and the top's drop analysis
 draws the lanes' current at their supply pins. Each of the 32 SRAMs is taken at
 3 mW, as the specification requires, and the SRAM model has a typical view
@@ -375,23 +376,35 @@ only in the channels, one lane step (149.184 um) apart, by buffers sized for
 the B0 transition limit. The fabric stream wires cross only their own lane and
 are not repeated.
 
-.. list-table:: the top's M6 wires in run engine-area-9
+.. list-table:: the top's M6 wires in run signoff-clean-4
    :header-rows: 1
 
    * - figure
-     - value
+     - A0
+     - B0
    * - nets with M6 wires over the lanes
-     - 4,136, 217,848 um in all
+     - 4,121, 217,665 um in all
+     - 4,121, 217,663 um in all
    * - moved result wires among them
-     - 2,499 of the 3,370 moved nets, 208,530 um on the reserved tracks
+     - 2,499 of the 3,370 moved nets, 208,526 um on the reserved tracks
+     - 2,499, 208,523 um on the reserved tracks
    * - M6 wire in the spine
-     - 140,460 um
+     - 140,391 um
+     - 140,423 um
 
 The moved nets are the 596 lane outputs into the pin buffers and the 2,774
-nets from the pin buffers to the merge. The router keeps 86% of their M6 over
+nets from the pin buffers to the merge. The router keeps 85% of their M6 over
 the lanes on the track that carries most of each net, and jogs the rest onto
-other reserved tracks nearby (run engine-area-9). Release 1.0's top carried
+other reserved tracks nearby (run signoff-clean-4). Release 1.0's top carried
 1,509 nets and 9,442 um of M6 over the lanes (run engine-route-1).
+
+The B0 top's moved wires differ where its ECO laid five of them again. These
+are ``result_wire2140``, ``result_wire2145``, ``result_wire2150``,
+``result_wire2155`` and ``result_wire2170``, pieces of lane 4's wires that
+cross lane 6. The router had woven them across several reserved tracks with
+31 to 45 um of M7 each, and laid again they carry 7 to 22 um. The router also
+shifted 17 other moved wires near them or near the three resized drivers
+(run signoff-clean-4).
 
 The top's parasitics come from OpenROAD's extraction, because the router's own
 extraction read the moved wires at about 1.8 times the capacitance that the
@@ -448,22 +461,23 @@ bits 43 to 32 to the top. No chain is longer than 1,000 flops.
      - top
      - 736
      - true
-     - engine-full-5
+     - signoff-clean-4
    * - 43
      - top
      - 732
      - true
-     - engine-full-5
+     - signoff-clean-4
 
 Chains are stitched by placement, so their order comes with each layout in a
 chain file that lists every flop's position and inversion. Each scan flop has
 only an inverted output, so every flop inverts the chain once, and a chain of
 odd length gives ``scan_in`` back inverted. The scan shift simulation passed a
-pattern through all 44 chains of both revisions in run signoff-clean-1. The four reset
-synchronizer registers are on no chain. The SRAMs are idle in test, so scan
-does not cover them or the wires into them. Only the func and shift modes are
-constrained, and capture at speed is not timed. In the RTL, ``scan_out`` is
-tied low, because the chains exist only in the netlist.
+pattern through all 44 chains of both revisions in run signoff-clean-4, and
+each chain gave back its ``scan_in`` at its traced length and inversion. The
+four reset synchronizer registers are on no chain. The SRAMs are idle in test,
+so scan does not cover them or the wires into them. Only the func and shift
+modes are constrained, and capture at speed is not timed. In the RTL,
+``scan_out`` is tied low, because the chains exist only in the netlist.
 
 A0 and B0
 ---------
@@ -500,26 +514,42 @@ added, resized or moved, and setup slack stays non-negative.
      - 80 ps
 
 The A0 flows already repair to the B0 transition limit and keep a hold margin
-of at least 10 ps under the A0 constraints. On the layouts of commit b73d76f
-the ECO of each level found no hold end under its B0 target and no pin over
-110 ps, and changed no cell, so the B0 layouts are the A0 layouts byte for
-byte, and the two revisions are interchangeable in the chip.
+of at least 10 ps under the A0 constraints. On the lane of run signoff-clean-4
+the ECO found no hold end under its B0 target and no pin over 110 ps, and
+changed no cell, so the B0 lane is the A0 lane byte for byte.
 
-.. list-table::
+The top of that run had no hold end under its B0 target either, but seven pins
+over 110 ps at SS, up to 128.4 ps. Four are the far ends of moved result wires
+that the detailed router wove across several reserved tracks after the last
+repair, and three are the inputs of repair buffers in the spine. The ECO
+resized the three drivers from ``BUFx2_ASAP7_75t_L`` to ``BUFx3_ASAP7_75t_L``
+and laid the four wires again from the guides of their tracks. After that round
+a fifth moved wire read 114.5 ps, and a second round laid it again. The B0 top
+then had no pin over 110 ps, and the ECO's own timing kept its setup slack of
++30.2 ps at SS. The section Routing over the lanes names the five wires.
+
+.. list-table:: Cells that the ECO changed, by the own check of run signoff-clean-4
    :header-rows: 1
 
    * - level
-     - cells that the ECO changed
+     - cells changed
      - limit
    * - lane
-     - 0 of 13,018 (run lane-b0-1)
+     - 0 of 13,019
      - 4%
    * - top
-     - 0 of 55,741 (run engine-b0-1)
+     - 3 resized of 52,262 (0.01%)
      - 4%
 
-B0 has its own constraints and Liberty views, and its GDS, netlist, SPEF and
-LEF equal A0's.
+B0 has its own constraints and Liberty views at both levels. The B0 lane's GDS,
+netlist, SPEF and LEF equal A0's. The B0 top differs from A0 only in the three
+cell sizes, the fillers beside them and the routes of 54 nets, the five wires
+laid again among them. It keeps A0's places, pins, outline and supply grid.
+
+In run signoff-clean-4 the sign-off passed both A0 levels. It left the B0 lane
+open on its frozen check and goals, and the B0 top open only on its levels
+check, which needs the B0 lane's pass. The section Open items gives the
+reason.
 
 Hand-off views
 --------------
@@ -722,10 +752,11 @@ Open items
 ----------
 
 The sign-off command's frozen check stops when the start layout equals the
-final one, so it cannot judge the B0 layouts, which equal A0's. The B0
-configurations are open on that check, on the goal that takes its figures,
-and at the top on the lane's open verdict. The own checks of SRAM places and
-supply wires and of the cells changed, and the equivalence of each B0 netlist
-with its A0 netlist, stand in for it.
+final one, so it cannot judge the B0 lane, which equals the A0 lane. The B0
+lane is open on that check and on the goal that takes its figures. The B0 top,
+whose own frozen check passes, is open only on the lane's open verdict (run
+signoff-clean-4). For the lane, the own checks of SRAM places and supply wires
+and of the cells changed, and the equivalence of its B0 netlist with its A0
+netlist, stand in for the frozen check.
 
 The chain files are not among the views that ``make handoff`` writes.

@@ -45,3 +45,4 @@ engine-lead-1,a91eb85,smj_engine,"final, fabric lead in every hold repair, hold 
 engine-lead-2,a91eb85,smj_engine,"final, fabric lead in delay cells and last repair, flat hold +9.3 ps",30.2,0,14.2,0,,7892,52262,fabric_hold_1.rst
 engine-lead2-b0-1,a91eb85,smj_engine,"B0 ECO on engine-lead-2, 4 moved wires left open",30.2,0,,0,,,52262,fabric_hold_1.rst
 engine-lead2-b0-2,314a5f2,smj_engine,"B0 ECO on engine-lead-2, 5 moved wires laid again, 0 pins over",30.2,0,,0,,,52262,fabric_hold_1.rst
+signoff-clean-4,314a5f2,both,"make signoff from a clean checkout, release 2.0 layouts, A0 PASS at both levels",29.9,0,14.3,0,0,7892,52262,signoff_clean_4.rst
