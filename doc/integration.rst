@@ -556,7 +556,7 @@ Hand-off views
 
 ``make handoff`` writes the views of both revisions and both levels into
 ``build/handoff/``, with the timing session script, a timing summary and a
-manifest of every file with its size and SHA-256 (43 files in run handoff-3).
+manifest of every file with its size and SHA-256 (43 files in run handoff-4).
 Nothing that it writes is committed.
 
 .. list-table::
@@ -581,8 +581,10 @@ Nothing that it writes is committed.
      - Verilog of the routed level, scan-stitched, without tap cells
    * - SPEF
      - SS, FF
-     - parasitics extracted from the routed layout, with one set of rules,
-       so TT is timed with the SS file
+     - parasitics of the routed layout, the top's from OpenROAD's extraction
+       with the kit's one set of rules and the lane's from the router's
+       extraction. Both files of a level hold the same parasitics, so TT is
+       timed with the SS file
    * - SDC
      - func, shift
      - the level's constraints of its revision, resolved
@@ -612,12 +614,19 @@ mean at all three corners together, that is, whose largest distance from any
 corner's mean is smallest. The sign-off times one corner a session and takes
 the register nearest that corner's mean, which is a different register at each
 corner. On the top the mean arrival of ``core_clk`` moves by about 190 ps from
-SS to FF, but the chosen register moves with it, so one pin stays within 1.4 ps
-of every corner's mean. The B0 files use the same registers as A0, since B0
-changed no cell. The means below come from the flow's parasitics, which the
-hand-off holds. The sign-off extracts its own.
+SS to FF, but the chosen register moves with it, so one pin stays within
+0.3 ps of every corner's mean. The B0 files use A0's registers except for
+``core_clk`` of the top in func mode. The B0 top differs from A0 in three cells
+and 54 nets, and another register comes out nearest its means.
 
-.. list-table:: Reference registers of the handed-off SDCs, ps, run handoff-3
+The means below come from the parasitics that the hand-off holds, and the
+sign-off extracts its own. The top's means in func mode agree with the
+sign-off's to 0.1 ps, since both come from OpenROAD's extraction. The lane's
+read 0.8 to 1.8 ps over the sign-off's. The top's mean of ``scan_clk`` in
+shift mode reads 4.1 to 9.1 ps under the sign-off's, and the top's shift setup
+moves with it.
+
+.. list-table:: Reference registers of the handed-off SDCs, ps, run handoff-4
    :header-rows: 1
 
    * - files
@@ -638,29 +647,34 @@ hand-off holds. The sign-off extracts its own.
    * - top, func
      - ``cfg_clk``
      - ``u_axil_slave.write_data[30]$_DFFE_PP_``
-     - 520.6, 388.4, 314.1
+     - 502.0, 374.8, 303.4
      - -0.0, +0.1, +0.1
-   * - top, func
+   * - top A0, func
      - ``core_clk``
-     - ``u_result_merge.g_transit[7].u_transit_slice.skid_entry[77]$_DFF_P_``
-     - 497.4, 377.1, 309.2
-     - -0.1, +0.0, +0.0
+     - ``g_stream[3].u_outer_slice.head_entry[110]$_DFF_P_``
+     - 505.7, 385.3, 317.1
+     - -0.3, -0.1, +0.3
+   * - top B0, func
+     - ``core_clk``
+     - ``u_result_merge.g_transit[7].u_transit_slice.skid_entry[152]$_DFF_P_``
+     - 505.7, 385.3, 317.1
+     - -0.2, -0.3, -0.3
    * - top, shift
      - ``scan_clk``
-     - ``slice_reset_n[1]$_DFF_P_``
-     - 489.3, 371.1, 304.4
-     - -1.4, +0.2, +0.9
+     - ``u_axil_slave.write_data[27]$_DFFE_PP_``
+     - 496.4, 379.3, 312.8
+     - +0.0, -0.0, -0.0
 
 The timing summary comes from the handed-off files alone. Each level is timed
 in one mode at one corner a session, by ``timing_session.tcl`` in plain
 OpenSTA, started in an empty folder, with only the handed-off netlist, SPEF,
 SDC and the lane's timing model, and the kit's libraries. The table gives each
 worst slack (WNS) and its difference from the sign-off's slack of the same
-revision, level, mode and corner, from the layouts of run signoff-clean-1,
-which the clean checkout of run handoff-3 built again with the same DEFs,
-netlists and SPEFs. The total negative slack is 0 in every session.
+revision, level, mode and corner, from the sign-off reports of run
+signoff-clean-4, whose layouts run handoff-4 took without building them again.
+The total negative slack is 0 in every session.
 
-.. list-table:: Timing of the hand-off at SS, TT and FF in ps, run handoff-3
+.. list-table:: Hand-off timing at SS, TT and FF in ps, run handoff-4 on signoff-clean-4's layouts
    :header-rows: 1
 
    * - revision
@@ -690,18 +704,18 @@ netlists and SPEFs. The total negative slack is 0 in every session.
    * - A0
      - top
      - func
-     - 39.7, 211.2, 280.4
-     - -13.4, -1.0, +8.1
-     - 25.7, 19.3, 15.0
-     - +8.3, +6.0, +7.4
+     - 30.3, 179.6, 259.4
+     - +0.4, -0.1, -0.3
+     - 32.8, 21.3, 14.3
+     - -0.0, -0.0, +0.0
      - 2
    * - A0
      - top
      - shift
-     - 6,504.4, 6,786.9, 6,943.0
-     - +0.6, +0.6, +0.9
-     - 35.0, 21.9, 12.3
-     - +17.7, +9.2, +5.1
+     - 6,615.7, 6,850.4, 6,983.3
+     - +9.8, +6.3, +4.3
+     - 36.0, 22.1, 12.3
+     - +3.2, +0.8, -2.0
      - 11,232
    * - B0
      - lane
@@ -722,31 +736,40 @@ netlists and SPEFs. The total negative slack is 0 in every session.
    * - B0
      - top
      - func
-     - 39.7, 211.2, 280.4
-     - -13.4, -1.0, +8.1
-     - 20.7, 14.3, 10.0
-     - +8.3, +6.0, +7.4
+     - 30.6, 180.2, 260.6
+     - +0.5, +0.6, +0.9
+     - 27.8, 16.3, 9.3
+     - -0.0, -0.0, +0.0
      - 2
    * - B0
      - top
      - shift
-     - 6,504.4, 6,786.9, 6,943.0
-     - +0.6, +0.6, +0.9
-     - 30.0, 16.9, 7.3
-     - +17.7, +9.2, +5.1
+     - 6,615.7, 6,850.4, 6,983.3
+     - +9.8, +6.4, +4.3
+     - 31.0, 17.1, 7.3
+     - +3.2, +0.8, -2.0
      - 11,232
 
-The largest difference is the top's setup in func mode at SS. The sign-off
-extracts its own parasitics and reads its own copies of the flip-flop
-libraries, so its arrivals differ from those on the flow's SPEF. That
-difference was not traced further.
+The top's SPEF and the sign-off's now come from the same extraction, and the
+top's timing in func mode reads within 0.9 ps of the sign-off's at every
+corner. In func mode the largest difference is the lane's setup at SS and TT,
+3.8 and 2.6 ps under the sign-off's, and in shift mode the lane's setup reads
+4.4 to 5.9 ps under it. The lane's SPEF comes from the router's extraction,
+while the sign-off extracts its own and reads its own copies of the flip-flop
+libraries, so their arrivals differ. That difference was not traced further.
 
 In shift mode OpenSTA passes no clock through the kit's clock gates while
 ``scan_en`` holds them open, so a plain OpenSTA session leaves the registers
-behind the gates untimed, and their hold slack is missing from the hand-off's
-shift figures. The sign-off times them. The two untimed ends of the top in func
-mode are the first stages of the two reset synchronizers, which the reset
-ports reach under a maximum delay alone, as the constraints intend.
+behind the gates untimed, 2,794 ends in the lane and 11,232 in the top. Their
+hold slack is missing from the hand-off's shift figures, which read up to
+16.3 ps over the sign-off's. The sign-off times them. The top's shift setup reads
+4.3 to 9.8 ps over the sign-off's, on the path from ``rst_n`` to
+``slice_reset_n[3]``, largely because its budget counts from the hand-off's
+lower mean of ``scan_clk``. That mean most likely leaves out the registers
+behind the gates, which have no arrival in the session, but this was not
+traced. The two untimed ends of the top in func mode are the first stages of
+the two reset synchronizers, which the reset ports reach under a maximum delay
+alone, as the constraints intend.
 
 Open items
 ----------

@@ -91,3 +91,23 @@ the same way. It passed in 17 min 52 s::
    ci-lane-flow passed in 16 s
    ci-early passed in 238 s
    ci: 3 passed, 0 failed
+
+Run ci-8 took commit 83a0dd8, the first with release 2.0's outline as the
+flow's default, the same way. Its early part now runs the top's floorplan
+check on the placed top. It passed in 16 min 37 s, beside a clean sign-off
+run::
+
+   ci-function passed in 715 s
+   ci-lane-flow passed in 17 s
+   ci-early passed in 265 s
+   ci: 3 passed, 0 failed
+   engine_floorplan smj_engine: pass, die 624.132 x 191.970 um (119814.6 um2), spine 50.472 um, widest channel 9.864 um, 2710 ports on their sides
+
+Run ci-9 took commit 214f25c, with the fabric inputs' hold lead and the B0
+ECO that lays moved wires again, the same way. It passed in 18 min 45 s,
+beside the release runs of both levels and a hand-off run::
+
+   ci-function passed in 901 s
+   ci-lane-flow passed in 15 s
+   ci-early passed in 209 s
+   ci: 3 passed, 0 failed

@@ -46,3 +46,6 @@ engine-lead-2,a91eb85,smj_engine,"final, fabric lead in delay cells and last rep
 engine-lead2-b0-1,a91eb85,smj_engine,"B0 ECO on engine-lead-2, 4 moved wires left open",30.2,0,,0,,,52262,fabric_hold_1.rst
 engine-lead2-b0-2,314a5f2,smj_engine,"B0 ECO on engine-lead-2, 5 moved wires laid again, 0 pins over",30.2,0,,0,,,52262,fabric_hold_1.rst
 signoff-clean-4,314a5f2,both,"make signoff from a clean checkout, release 2.0 layouts, A0 PASS at both levels",29.9,0,14.3,0,0,7892,52262,signoff_clean_4.rst
+ci-8,83a0dd8,both,"CI on a clean clone, 16 min 37 s",,,,,,,,ci.rst
+ci-9,214f25c,both,"CI on a clean clone, 18 min 45 s",,,,,,,,ci.rst
+handoff-4,214f25c,both,"make handoff on the layouts of signoff-clean-4, 43 files",30.3,0,14.3,,,,,handoff_4.rst
