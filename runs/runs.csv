@@ -49,3 +49,5 @@ signoff-clean-4,314a5f2,both,"make signoff from a clean checkout, release 2.0 la
 ci-8,83a0dd8,both,"CI on a clean clone, 16 min 37 s",,,,,,,,ci.rst
 ci-9,214f25c,both,"CI on a clean clone, 18 min 45 s",,,,,,,,ci.rst
 handoff-4,214f25c,both,"make handoff on the layouts of signoff-clean-4, 43 files",30.3,0,14.3,,,,,handoff_4.rst
+lane-release-2,214f25c,smj_lane,"signoff run --release, SIGNOFF PASS, 29 checks",97.9,0,8.9,0,0,2124,13019,release_2.rst
+engine-release-2,214f25c,smj_engine,"signoff run --release, SIGNOFF PASS, 30 checks",29.9,0,14.3,0,0,7892,52262,release_2.rst
