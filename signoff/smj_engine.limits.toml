@@ -90,7 +90,7 @@ min = 995
 figure = "bench_lane_latency_cycles"
 max = 10
 
-# frozen outline of 624.132 by 216.540 um
+# frozen outline of 624.132 by 191.970 um
 [[goal]]
 figure = "die_area_um2"
-max = 135150
+max = 119816
