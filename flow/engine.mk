@@ -1,13 +1,12 @@
-ENGINE_DIR = build/engine
+ENGINE_DIR ?= build/engine
 ENGINE_RTL = $(shell sed -e 's/[#].*//' rtl/rtl.f)
-ENGINE_SDC = constraints/smj_engine.sdc
-ENGINE_SHIFT_SDC = constraints/smj_engine_shift.sdc
+ENGINE_SDC ?= constraints/smj_engine.sdc
+ENGINE_SHIFT_SDC ?= constraints/smj_engine_shift.sdc
 ENGINE_COMMON = flow/engine_settings.tcl flow/engine_buses.tcl
 ENGINE_TIMING = flow/engine_timing.tcl flow/common.tcl flow/lane_checks.tcl tools/engine_hooks.tcl $(LANE_VIEW_DIR)/smj_lane_FF.lib
 ENGINE_THREADS ?= 6
-# The longest result buses cross the lanes on their reserved tracks. ENGINE_RESULT_BUSES = spine builds the layout of
-# release 1.1, with every result bus in a taller spine.
-ENGINE_RESULT_BUSES ?= lanes
+# The top's global route reads the lane's power from the lane's sign-off record.
+LANE_RECORD_NAME ?= smj_lane
 
 LANE_VIEW_SOURCE ?= $(LANE_DIR)/7_final.odb
 LANE_GDS_SOURCE ?= $(LANE_DIR)/7_final.gds
@@ -17,7 +16,7 @@ LANE_VIEWS = $(LANE_VIEW_DIR)/smj_lane.lef $(LANE_VIEW_DIR)/smj_lane_SS.lib $(LA
 
 $(ENGINE_DIR)/%: export ENGINE_BUILD = $(ENGINE_DIR)
 $(ENGINE_DIR)/%: export ENGINE_THREADS := $(ENGINE_THREADS)
-$(ENGINE_DIR)/%: export ENGINE_RESULT_BUSES := $(ENGINE_RESULT_BUSES)
+$(ENGINE_DIR)/%: export ENGINE_LANE_RECORD = $(ENGINE_DIR)/lane_record.csv
 $(ENGINE_DIR)/%: export ENGINE_SDC := $(ENGINE_SDC)
 $(ENGINE_DIR)/%: export ENGINE_SHIFT_SDC := $(ENGINE_SHIFT_SDC)
 $(ENGINE_DIR)/%: export ENGINE_NETLIST = $(ENGINE_DIR)/1_synth.v
@@ -36,7 +35,7 @@ $(LANE_VIEW_DIR)/smj_lane_TT.lib: export LANE_VIEW_CORNER = TT
 $(LANE_VIEW_DIR)/smj_lane_FF.lib: export LANE_VIEW_CORNER = FF
 
 # Each stage restarts when the content of its inputs changes, not their dates.
-engine_inputs_views = $(LANE_VIEW_SOURCE) $(LANE_GDS_SOURCE) constraints/smj_lane.sdc flow/lane_views.tcl \
+engine_inputs_views = $(LANE_VIEW_SOURCE) $(LANE_GDS_SOURCE) $(LANE_SDC) flow/lane_views.tcl \
   flow/lane_settings.tcl
 engine_inputs_synth = rtl/rtl.f $(ENGINE_RTL) $(ENGINE_SDC) tools/synth_engine.tcl $(LANE_VIEWS)
 engine_inputs_floorplan = $(ENGINE_DIR)/1_synth.v $(LANE_VIEWS) flow/engine_floorplan.tcl flow/scan_replace.tcl \
@@ -47,7 +46,7 @@ engine_inputs_place = $(ENGINE_DIR)/3_pdn.odb $(ENGINE_SDC) flow/engine_place.tc
 engine_inputs_cts = $(ENGINE_DIR)/4_place.odb $(ENGINE_SDC) flow/engine_cts.tcl flow/scan_order.tcl $(ENGINE_TIMING) \
   $(ENGINE_COMMON)
 engine_inputs_route = $(ENGINE_DIR)/5_cts.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_route.tcl $(ENGINE_TIMING) \
-  $(ENGINE_COMMON) runs/signoff.csv flow/bus_routes.py
+  $(ENGINE_COMMON) $(ENGINE_DIR)/lane_record.csv flow/bus_routes.py
 engine_inputs_detail = $(ENGINE_DIR)/6_global.odb $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) flow/engine_detail.tcl $(ENGINE_TIMING) \
   $(ENGINE_COMMON)
 engine_inputs_final = $(ENGINE_DIR)/6_route.odb $(ENGINE_DIR)/6_route.def $(ENGINE_SDC) flow/engine_final.tcl \
@@ -57,7 +56,7 @@ engine_inputs_gds = $(ENGINE_DIR)/7_final.def $(LANE_VIEW_DIR)/smj_lane.gds $(LA
 
 $(ENGINE_DIR)/stamps/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(engine_inputs_$*); echo "result buses $(ENGINE_RESULT_BUSES)"; } > $@.new
+	@sha256sum $(engine_inputs_$*) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(ENGINE_DIR)/stamps/views.sum: $(LANE_VIEW_SOURCE) $(LANE_GDS_SOURCE)
@@ -66,7 +65,7 @@ $(ENGINE_DIR)/stamps/floorplan.sum: $(ENGINE_DIR)/1_synth.v
 $(ENGINE_DIR)/stamps/pdn.sum: $(ENGINE_DIR)/2_floorplan.odb
 $(ENGINE_DIR)/stamps/place.sum: $(ENGINE_DIR)/3_pdn.odb
 $(ENGINE_DIR)/stamps/cts.sum: $(ENGINE_DIR)/4_place.odb
-$(ENGINE_DIR)/stamps/route.sum: $(ENGINE_DIR)/5_cts.odb
+$(ENGINE_DIR)/stamps/route.sum: $(ENGINE_DIR)/5_cts.odb $(ENGINE_DIR)/lane_record.csv
 $(ENGINE_DIR)/stamps/detail.sum: $(ENGINE_DIR)/6_global.odb
 $(ENGINE_DIR)/stamps/final.sum: $(ENGINE_DIR)/6_route.odb
 $(ENGINE_DIR)/stamps/gds.sum: $(ENGINE_DIR)/7_final.odb $(LANE_VIEW_DIR)/smj_lane.gds
@@ -74,7 +73,7 @@ $(ENGINE_DIR)/stamps/gds.sum: $(ENGINE_DIR)/7_final.odb $(LANE_VIEW_DIR)/smj_lan
 # lane views, one corner a session
 $(LANE_VIEW_DIR)/smj_lane.sdc: $(ENGINE_DIR)/stamps/views.sum
 	@mkdir -p $(@D)
-	grep -v -E '^\s*set_driving_cell' constraints/smj_lane.sdc > $@
+	grep -v -E '^\s*set_driving_cell' $(LANE_SDC) > $@
 
 $(LANE_VIEW_DIR)/smj_lane_%.lib: $(LANE_VIEW_DIR)/smj_lane.sdc
 	$(call engine_layout,lane_views,0_views_$*)
@@ -86,6 +85,13 @@ $(LANE_VIEW_DIR)/smj_lane.lef: $(LANE_VIEW_DIR)/smj_lane_SS.lib
 $(LANE_VIEW_DIR)/smj_lane.gds: $(ENGINE_DIR)/stamps/views.sum
 	@mkdir -p $(@D)
 	cp $(LANE_GDS_SOURCE) $@
+
+# The lane's rows of the sign-off record, rewritten only when they change, so that a record of another level leaves the
+# top's global route alone.
+$(ENGINE_DIR)/lane_record.csv: FORCE
+	@mkdir -p $(@D)
+	@grep '^$(LANE_RECORD_NAME),' runs/signoff.csv > $@.new || { echo "runs/signoff.csv has no rows of $(LANE_RECORD_NAME)"; exit 1; }
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(ENGINE_DIR)/1_synth.v: $(ENGINE_DIR)/stamps/synth.sum
 	$(engine_synthesize)

@@ -15,9 +15,7 @@ set_dont_use $dont_use_cells
 # The lanes keep two M6 tracks in every five free in bands, and their abstract leaves those tracks open, so the top's
 # wires cross the lanes there and on M7.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$buses_over_lanes} {
-  steer_buses
-}
+steer_buses
 set drc_report $reports/detail_drc.rpt
 set violations [route_in_detail]
 # A second call goes on from the first where the router stopped short of a clean route.
@@ -43,10 +41,8 @@ if {$missed > 0} {
   set_max_transition $repair_max_transition [current_design]
   legalize
   global_route -end_incremental
-  if {$buses_over_lanes} {
-    restore_bus_routes $build_dir/6_global_buses.segments
-    store_bus_guides $build_dir/6_global_buses.segments
-  }
+  restore_bus_routes $build_dir/6_global_buses.segments
+  store_bus_guides $build_dir/6_global_buses.segments
   set added [expr {[llength [get_cells *]] - $before}]
   puts "Hold on extracted wires: [route_in_detail] violations"
   time_extracted
@@ -87,10 +83,8 @@ if {[dict size $stronger] > 0} {
   }
   legalize
   global_route -end_incremental
-  if {$buses_over_lanes} {
-    restore_bus_routes $build_dir/6_global_buses.segments
-    store_bus_guides $build_dir/6_global_buses.segments
-  }
+  restore_bus_routes $build_dir/6_global_buses.segments
+  store_bus_guides $build_dir/6_global_buses.segments
   puts "Transitions: [route_in_detail] violations"
   time_extracted
   report_engine_timing "Transitions"
@@ -131,9 +125,7 @@ report_clock_latency -include_internal_latency -digits 1 > $reports/detail_clock
 report_clock_skew -include_internal_latency -digits 1 >> $reports/detail_clock.txt
 report_cell_usage
 report_engine_timing "Routed"
-if {$buses_over_lanes} {
-  report_buses "Routed"
-}
+report_buses "Routed"
 puts "Routed: [sta::max_slew_violation_count] pins over the SDC's transition limits"
 
 # shift mode

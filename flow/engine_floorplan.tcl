@@ -28,34 +28,23 @@ set lane_width [expr {[[[lindex $lanes 0] getMaster] getWidth] / double($dbu)}]
 set lane_height [expr {[[[lindex $lanes 0] getMaster] getHeight] / double($dbu)}]
 
 # spine height
-# Release 1.1 sizes the spine from its track demand with every result bus in it, release 2.0 from the wires that stay
-# in it at each cut.
-if {$buses_over_lanes} {
-  set moved [moved_result_outputs [[lindex $lanes 0] getMaster]]
-  set spine_height 0
-  foreach {cut lane built} $built_cuts {
-    set leaving 0
-    dict for {position outputs} $moved {
-      if {$position < $lane} {
-        incr leaving [expr {2 * [llength $outputs]}]
-      }
+# The spine is sized from the wires that stay in it at each cut once the buses of the lanes farthest from the merge
+# have moved onto the lanes' reserved M6 tracks.
+set moved [moved_result_outputs [[lindex $lanes 0] getMaster]]
+set spine_height 0
+foreach {cut lane built} $built_cuts {
+  set leaving 0
+  dict for {position outputs} $moved {
+    if {$position < $lane} {
+      incr leaving [expr {2 * [llength $outputs]}]
     }
-    set height [expr {$built_spine * ($built - $leaving) / $built}]
-    puts [format "Spine at the %s: %d of %d wires stay, %.2f um" $cut [expr {$built - $leaving}] $built $height]
-    set spine_height [expr {max($spine_height, $height)}]
   }
-  puts [format "Spine: %d result wires of each row on %d reserved tracks a lane, %.2f um high" \
-    [llength [concat {*}[dict values $moved]]] [llength [lane_reserved_tracks [[lindex $lanes 0] getMaster]]] $spine_height]
-} else {
-  set m4_pitch [expr {[[$tech findLayer M4] getPitch] / double($dbu)}]
-  set m6_pitch [expr {[[$tech findLayer M6] getPitch] / double($dbu)}]
-  set spine_demand [expr {$result_buses * $result_bus_wires + $config_wires}]
-  set lane_free_tracks [expr {2 * $lane_height / $m6_pitch * $lane_m6_free_share}]
-  set spine_tracks_per_um [expr {$spine_through_share * (1.0 / $m4_pitch + 1.0 / $m6_pitch)}]
-  set spine_height [expr {($spine_demand / $spine_track_use - $lane_free_tracks) / $spine_tracks_per_um}]
-  puts [format "Spine: %d wires, %.0f free lane tracks, %.2f tracks per um, %.2f um high" \
-    $spine_demand $lane_free_tracks $spine_tracks_per_um $spine_height]
+  set height [expr {$built_spine * ($built - $leaving) / $built}]
+  puts [format "Spine at the %s: %d of %d wires stay, %.2f um" $cut [expr {$built - $leaving}] $built $height]
+  set spine_height [expr {max($spine_height, $height)}]
 }
+puts [format "Spine: %d result wires of each row on %d reserved tracks a lane, %.2f um high" \
+  [llength [concat {*}[dict values $moved]]] [llength [lane_reserved_tracks [[lindex $lanes 0] getMaster]]] $spine_height]
 
 # outline
 set lane_step [snap_down [expr {$lane_width + $lane_channel_max}] $lane_x_grid]

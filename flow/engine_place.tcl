@@ -109,7 +109,7 @@ foreach pass {1 2 3 4} {
     set groups [lsort -unique $groups]
     # A cell that drives only ports, such as the inverter after an output register, joins the group of its drivers.
     # Outside every region it stood past the merge's region, and the result outputs ran some 500 um to their pins.
-    if {$buses_over_lanes && $groups eq "port"} {
+    if {$groups eq "port"} {
       set groups {}
       foreach term [$inst getITerms] {
         if {![$term isInputSignal] || [$term getNet] eq "NULL"} {
@@ -173,10 +173,8 @@ set_dont_touch [get_nets -of_objects [get_ports {outer_t* inner_t*} -filter "dir
 # result buses
 # The moved result wires get their repeaters before placement, so that the placer sees where they come down to the
 # transit slices, and their steering holds for the routes that placement looks at.
-if {$buses_over_lanes} {
-  place_bus_repeaters
-  steer_buses
-}
+place_bus_repeaters
+steer_buses
 
 # pin corners
 # The partial blockages steer global placement only. They are taken out after it, since check_placement counts each
@@ -249,9 +247,7 @@ foreach inst [$block getInsts] {
   }
 }
 report_design_area
-if {$buses_over_lanes} {
-  report_buses "Placed"
-}
+report_buses "Placed"
 puts [format "Placed: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps, %d cells, %d flops, %.0f um2 of cells, utilization %.1f%% outside the lanes" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] $cells $flops [expr {$cell_area / $dbu / $dbu}] \

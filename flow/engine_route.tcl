@@ -22,21 +22,15 @@ proc route_globally {} {
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$buses_over_lanes} {
-  steer_buses
-}
+steer_buses
 lassign [route_globally] overflow route_log
 set file [open $reports/global_route.txt w]
 puts $file $route_log
 close $file
-if {$buses_over_lanes} {
-  puts "Result buses: [route_buses $build_dir/6_global_buses.segments] moved wire pieces routed by hand"
-}
+puts "Result buses: [route_buses $build_dir/6_global_buses.segments] moved wire pieces routed by hand"
 estimate_parasitics -global_routing
 report_engine_timing "Global route"
-if {$buses_over_lanes} {
-  report_buses "Global route"
-}
+report_buses "Global route"
 
 # repair on global routes
 # Routed clock wires shift the two clocks' means, so the cfg_clk chain is set again.
@@ -63,9 +57,7 @@ puts "Slow nets: [buffer_slow_nets -global_routing] buffered"
 set hold_buffers [repair_engine_hold -global_routing]
 legalize
 global_route -end_incremental
-if {$buses_over_lanes} {
-  restore_bus_routes $build_dir/6_global_buses.segments
-}
+restore_bus_routes $build_dir/6_global_buses.segments
 estimate_parasitics -global_routing
 
 # congestion map
@@ -86,11 +78,13 @@ report_clock_skew -include_internal_latency -digits 1 > $reports/route_clock.txt
 # which the lane's timing view leaves out, so the estimate does the same.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# the lane's rows of its sign-off record, with its power
+set lane_record $::env(ENGINE_LANE_RECORD)
 set file [open $lane_record]
 set record [read $file]
 close $file
-if {![regexp -line "^$lane_master,power_mw,(\[\\d.\]+)$" $record - lane_power]} {
-  fail "$lane_record has no power_mw of $lane_master"
+if {![regexp -line {^[^,]+,power_mw,([\d.]+)$} $record - lane_power]} {
+  fail "$lane_record has no power_mw of the lane"
 }
 foreach lane $lane_names {
   set_pdnsim_inst_power -inst $lane -power [expr {$lane_power / 1000.0}] -corner ss
@@ -100,9 +94,7 @@ foreach net {VDD VSS} {
 }
 
 report_engine_timing "Repaired global route"
-if {$buses_over_lanes} {
-  report_buses "Repaired global route"
-}
+report_buses "Repaired global route"
 puts "Repaired global route: overflow $overflow, $hold_buffers hold buffers, [sta::max_slew_violation_count] pins over the SDC's transition limits"
 
 # shift mode
@@ -115,9 +107,7 @@ set_propagated_clock [all_clocks]
 set shift_hold_buffers [repair_engine_hold -global_routing]
 legalize
 global_route -end_incremental
-if {$buses_over_lanes} {
-  restore_bus_routes $build_dir/6_global_buses.segments
-}
+restore_bus_routes $build_dir/6_global_buses.segments
 estimate_parasitics -global_routing
 foreach corner {ss ff} {
   puts [format "Repaired global route, shift, %s: WNS %.1f ps, worst hold %.1f ps" [string toupper $corner] \
@@ -125,18 +115,14 @@ foreach corner {ss ff} {
 }
 puts "Repaired global route, shift: $shift_hold_buffers hold buffers"
 
-if {$buses_over_lanes} {
-  store_bus_guides $build_dir/6_global_buses.segments
-}
+store_bus_guides $build_dir/6_global_buses.segments
 write_db $build_dir/6_global.odb
 write_guides $build_dir/6_global.guide
 
 # where the routes run: the spine's cuts, the moved buses and M7 over the result pins
-if {$buses_over_lanes} {
-  exec python3 $flow_dir/bus_routes.py $build_dir/6_global.guide $build_dir/4_place.def $lane_lef $reports/bus_nets.txt \
-    > $reports/bus_routes.txt
-  puts [exec cat $reports/bus_routes.txt]
-}
+exec python3 $flow_dir/bus_routes.py $build_dir/6_global.guide $build_dir/4_place.def $lane_lef $reports/bus_nets.txt \
+  > $reports/bus_routes.txt
+puts [exec cat $reports/bus_routes.txt]
 if {$overflow > 0} {
   fail "global route overflows by $overflow tracks"
 }

@@ -32,24 +32,6 @@ set lane_halo 1.08
 set core_margin 1.08
 set west_column 20.0
 set east_column 15.0
-# result buses
-# The buses of the lanes farthest from the merge cross the lanes on their reserved M6 tracks, and the spine is sized for
-# the wires that stay in it, as the plan's release 2.0 sets out. With ENGINE_RESULT_BUSES set to spine, every result bus
-# runs in the spine of release 1.1.
-set buses_over_lanes [expr {![info exists ::env(ENGINE_RESULT_BUSES)] || $::env(ENGINE_RESULT_BUSES) ne "spine"}]
-
-# The spine carries six result buses and about 80 configuration and status wires west of lanes 3 and 7.
-# Half of its M4 and M6 tracks are left to its own cells and a third of the lanes' M6 tracks is free.
-# At 80% use the repaired top's global route put the buses past lanes 3 and 7 on M2 and overflowed, and at 70%
-# detailed routing stalled at about 1,000 shorts and spacing faults where the buses pass the slices of lanes 2 and 3.
-# 60% are used.
-set result_buses 6
-set result_bus_wires 196
-set config_wires 80
-set spine_through_share 0.5
-set lane_m6_free_share [expr {1.0 / 3}]
-set spine_track_use 0.6
-
 # The spine is sized at a set of cuts from the wires that stay in it once the result buses that fit on the lanes' reserved
 # M6 tracks have left it. Each cut keeps the wires per micron that the spine of release 1.0 routed there without overflow:
 # at the channels that is the through traffic alone, and amid the stream slices it counts their own wiring too.
@@ -114,8 +96,6 @@ set lane_strap_spacing 0.256
 # V6 cuts 0.032 wide at this pitch stand 46 nm apart, and V8 cuts 0.04 wide 74 nm
 set v6_cut_pitch 0.078
 set v8_cut_pitch 0.114
-# the lane's sign-off figures, with its power
-set lane_record runs/signoff.csv
 
 # placement
 # Outside the merge regions the spine is about a tenth full, so a low target and routability-driven placement spread the

@@ -20,11 +20,13 @@ sdc = ["constraints/smj_engine_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# The top's verdict is that of its own lane's sign-off, which runs before the top's.
 [[macro]]
 name = "smj_lane"
 lef = "build/engine/lane_views/smj_lane.lef"
 gds = "build/lane/7_final.gds"
 lib = { slow = "build/engine/lane_views/smj_lane_SS.lib", typical = "build/engine/lane_views/smj_lane_TT.lib", fast = "build/engine/lane_views/smj_lane_FF.lib" }
+report = "build/signoff/smj_lane/report.json"
 
 # clocks and resets have drivers and loads but no budget
 [[timing.port]]
