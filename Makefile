@@ -7,6 +7,29 @@ $(shell test -e build || mkdir -p build)
 SIGNOFF_JOBS ?= 8
 SIGNOFF_OUT = build/signoff
 
+# 1.0 GHz grade
+# GRADE=1ghz builds, checks and signs off the grade of the plan's section "Release 3.0: a 1.0 GHz grade" in folders of
+# its own, from its own constraints and configurations. It is closed on B0's rules from the start, so its shift mode
+# takes B0's constraints and it has no ECO. A target name ending in -1ghz runs the target of that name for the grade.
+GRADE ?=
+ifeq ($(GRADE),1ghz)
+LANE_DIR = build/lane_1ghz
+ENGINE_DIR = build/engine_1ghz
+LANE_SDC = constraints/smj_lane_1ghz.sdc
+LANE_SHIFT_SDC = constraints/smj_lane_shift_b0.sdc
+ENGINE_SDC = constraints/smj_engine_1ghz.sdc
+ENGINE_SHIFT_SDC = constraints/smj_engine_shift_b0.sdc
+LANE_RECORD_NAME = smj_lane_1ghz
+CHECKS_DIR = build/checks_1ghz
+HANDOFF_DIR = build/handoff_1ghz
+SIGNOFF_LOGS = build/signoff_logs_1ghz
+# The B0 readiness check forecasts a B0 ECO, which the grade does not have.
+CHECKS_LEFT_OUT = b0-readiness-lane b0-readiness-engine
+endif
+
+%-1ghz:
+	@$(MAKE) --no-print-directory GRADE=1ghz $*
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/engine.mk
@@ -72,15 +95,26 @@ ci:
 # top's sign-off waits for its lane's. The parts run side by side as their inputs are ready, each keeps its log and
 # status, and the target fails unless every sign-off gives SIGNOFF PASS and every own check passes.
 # SIGNOFF_FLAGS passes --record or --release to every sign-off run.
-SIGNOFF_LOGS = build/signoff_logs
+SIGNOFF_LOGS ?= build/signoff_logs
 SIGNOFF_FLAGS ?=
-SIGNOFF_PARALLEL ?= 6
+SIGNOFF_PARALLEL ?= 4
+
+ifeq ($(GRADE),1ghz)
+signoff_runs = smj_lane_1ghz smj_engine_1ghz
+signoff_checks = own_checks
+
+$(SIGNOFF_LOGS)/smj_lane_1ghz.status: lane-final
+$(SIGNOFF_LOGS)/smj_engine_1ghz.status: engine-final $(SIGNOFF_LOGS)/smj_lane_1ghz.status
+else
 signoff_runs = smj_lane smj_engine smj_lane_b0 smj_engine_b0
+signoff_checks = own_checks own_checks_b0 equivalence
 
 $(SIGNOFF_LOGS)/smj_lane.status: lane-final
 $(SIGNOFF_LOGS)/smj_lane_b0.status: lane-b0
 $(SIGNOFF_LOGS)/smj_engine.status: engine-final $(SIGNOFF_LOGS)/smj_lane.status
-$(SIGNOFF_LOGS)/smj_engine_b0.status: engine-b0 $(SIGNOFF_LOGS)/smj_lane_b0.status
+# A top's sign-off took up to 14 GB, so the two tops are signed off one after the other.
+$(SIGNOFF_LOGS)/smj_engine_b0.status: engine-b0 $(SIGNOFF_LOGS)/smj_lane_b0.status | $(SIGNOFF_LOGS)/smj_engine.status
+endif
 
 $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(signoff_runs))): $(SIGNOFF_LOGS)/%.status:
 	@mkdir -p $(@D)
@@ -103,13 +137,13 @@ $(SIGNOFF_LOGS)/equivalence.status: lane-b0 engine-b0
 	@$(MAKE) --no-print-directory lane-b0-equivalence engine-b0-equivalence > $(SIGNOFF_LOGS)/equivalence.log 2>&1; \
 	  echo "B0 against A0 equivalence: exit $$?" | tee $@
 
-signoff_statuses = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(signoff_runs) own_checks own_checks_b0 equivalence))
+signoff_statuses = $(addprefix $(SIGNOFF_LOGS)/,$(addsuffix .status,$(signoff_runs) $(signoff_checks)))
 
 # The statuses are made again on every call.
 signoff:
 	@rm -f $(signoff_statuses)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_PARALLEL) $(signoff_statuses) || true
-	@grep -h -E ': (pass|FAIL)' $(SIGNOFF_LOGS)/own_checks.log $(SIGNOFF_LOGS)/own_checks_b0.log || true
+	@grep -h -E ': (pass|FAIL)' $(wildcard $(SIGNOFF_LOGS)/own_checks*.log) || true
 	@cat $(signoff_statuses)
 	@! grep -h -v -E ': SIGNOFF PASS|: exit 0$$' $(signoff_statuses) > /dev/null
 

@@ -1,7 +1,7 @@
 # The including Makefile keeps its own default goal.
 checks_default_goal := $(.DEFAULT_GOAL)
 
-CHECKS_DIR = build/checks
+CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 2
 CHECKS_OPENROAD = openroad -threads $(CHECK_THREADS) -no_init -no_splash -exit
 CHECKS_STA = sta -threads $(CHECK_THREADS) -no_init -no_splash -exit
@@ -11,17 +11,17 @@ include tools/checks.mk
 # databases
 # Each level is read as its routed flow leaves it. The checks run in OpenROAD, which cannot read the router's .odb,
 # so they take DEFs.
-CHECKS_LANE_LAYOUT ?= build/lane/7_final.def
-CHECKS_ENGINE_LAYOUT ?= build/engine/7_final.def
-CHECKS_LANE_NETLIST ?= build/lane/7_final.v
-CHECKS_ENGINE_NETLIST ?= build/engine/7_final.v
-CHECKS_LANE_SPEF ?= build/lane/7_final_CORNER.spef
-CHECKS_ENGINE_SPEF ?= build/engine/7_final_CORNER.spef
-CHECKS_LANE_SYNTH ?= build/lane/1_synth.v
-CHECKS_ENGINE_SYNTH ?= build/engine/1_synth.v
-CHECKS_LANE_VIEWS ?= build/engine/lane_views
-CHECKS_LANE_MODES = func constraints/smj_lane.sdc shift constraints/smj_lane_shift.sdc
-CHECKS_ENGINE_MODES = func constraints/smj_engine.sdc shift constraints/smj_engine_shift.sdc
+CHECKS_LANE_LAYOUT ?= $(LANE_DIR)/7_final.def
+CHECKS_ENGINE_LAYOUT ?= $(ENGINE_DIR)/7_final.def
+CHECKS_LANE_NETLIST ?= $(LANE_DIR)/7_final.v
+CHECKS_ENGINE_NETLIST ?= $(ENGINE_DIR)/7_final.v
+CHECKS_LANE_SPEF ?= $(LANE_DIR)/7_final_CORNER.spef
+CHECKS_ENGINE_SPEF ?= $(ENGINE_DIR)/7_final_CORNER.spef
+CHECKS_LANE_SYNTH ?= $(LANE_DIR)/1_synth.v
+CHECKS_ENGINE_SYNTH ?= $(ENGINE_DIR)/1_synth.v
+CHECKS_LANE_VIEWS ?= $(ENGINE_DIR)/lane_views
+CHECKS_LANE_MODES = func $(LANE_SDC) shift $(LANE_SHIFT_SDC)
+CHECKS_ENGINE_MODES = func $(ENGINE_SDC) shift $(ENGINE_SHIFT_SDC)
 
 # triples of corner, cell and SPEF: $(1) is the cell, $(2) the corners and $(3) the SPEF with CORNER in its name
 # The kit has one set of extraction rules and the flow writes SPEFs for SS and FF alone, so TT reads the SS one.
@@ -76,7 +76,7 @@ clock-slew-engine:
 # The top is judged as its placement leaves it, against the plan's outline, spine, channels and pin sides. The width
 # and the limits are release 2.0's, from "Release 2.0: the top's area" of the engine architecture, and the spine's
 # limit is set again once the spine is sized.
-ENGINE_FLOORPLAN_LAYOUT ?= build/engine/4_place.def
+ENGINE_FLOORPLAN_LAYOUT ?= $(ENGINE_DIR)/4_place.def
 ENGINE_FLOORPLAN_LANE_LEF ?= $(CHECKS_LANE_VIEWS)/smj_lane.lef
 ENGINE_DIE_WIDTH_UM ?= 624.132
 ENGINE_DIE_AREA_MAX_UM2 ?= 121600
@@ -194,7 +194,7 @@ CHECKS_TARGETS = slvt-share-lane slvt-share-engine hold-buffers-lane hold-buffer
 
 # Every check runs, and the target fails when any of them fails.
 own-checks:
-	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(CHECKS_TARGETS)
+	@$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) $(filter-out $(CHECKS_LEFT_OUT),$(CHECKS_TARGETS))
 
 .PHONY: own-checks slvt-share hold-buffers b0-readiness clock-slew four-state $(CHECKS_TARGETS)
 

@@ -1,10 +1,10 @@
 # The including Makefile keeps its own default goal.
 lane_default_goal := $(.DEFAULT_GOAL)
 
-LANE_DIR = build/lane
+LANE_DIR ?= build/lane
 LANE_RTL = $(filter %.sv %.v,$(shell cat rtl/lane.f))
-LANE_SDC = constraints/smj_lane.sdc
-LANE_SHIFT_SDC = constraints/smj_lane_shift.sdc
+LANE_SDC ?= constraints/smj_lane.sdc
+LANE_SHIFT_SDC ?= constraints/smj_lane_shift.sdc
 LANE_COMMON = flow/lane_settings.tcl flow/lane_checks.tcl
 LANE_TIMING = flow/lane_timing.tcl flow/common.tcl
 
