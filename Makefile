@@ -12,7 +12,11 @@ SIGNOFF_OUT = build/signoff
 # its own, from its own constraints and configurations. It is closed on B0's rules from the start, so its shift mode
 # takes B0's constraints and it has no ECO. A target name ending in -1ghz runs the target of that name for the grade.
 GRADE ?=
+LANE_CONFIG = smj_lane
+ENGINE_CONFIG = smj_engine
 ifeq ($(GRADE),1ghz)
+LANE_CONFIG = smj_lane_1ghz
+ENGINE_CONFIG = smj_engine_1ghz
 LANE_DIR = build/lane_1ghz
 ENGINE_DIR = build/engine_1ghz
 LANE_SDC = constraints/smj_lane_1ghz.sdc
@@ -73,11 +77,13 @@ ci-lane-flow: lane-place lane-equivalence lane-floorplan-check
 
 # constraints and taps of each level before routing, and the top's outline
 ci-early: lane-place engine-place engine-floorplan-check
-	signoff run signoff/smj_lane.toml --early build/lane/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/lane_early
-	signoff run signoff/smj_engine.toml --early build/engine/4_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/engine_early
+	signoff run signoff/$(LANE_CONFIG).toml --early $(LANE_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/$(LANE_CONFIG:smj_%=%)_early
+	signoff run signoff/$(ENGINE_CONFIG).toml --early $(ENGINE_DIR)/4_place.def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/$(ENGINE_CONFIG:smj_%=%)_early
 
 # Every part runs, even after one fails, and the summary counts the parts by their exit status.
-CI_PARTS = ci-function ci-lane-flow ci-early
+CI_PARTS = ci-function ci-lane-flow ci-early ci-early-1ghz
 
 ci:
 	@passed=0; failed=0; \

@@ -102,6 +102,19 @@ flat-timing:
 core-skew:
 	$(call run_check,core_skew,engine,$(CHECKS_STA),$(checks_flat) CHECK_MODES="$(wordlist 1,2,$(CHECKS_ENGINE_MODES))")
 
+# hold buffers on the worst setup paths of each level at SS, a report for the run records
+setup-path-hold-lane:
+	$(call run_check,setup_path_hold,lane,$(CHECKS_STA),CHECK_TOP=smj_lane CHECK_NETLISTS=$(CHECKS_LANE_NETLIST) \
+	  CHECK_PARASITICS="$(call checks_parasitics,smj_lane,SS,$(CHECKS_LANE_SPEF))" CHECK_SDC=$(LANE_SDC) \
+	  CHECK_REPORT=$(CHECKS_DIR)/lane/setup_path_hold.txt)
+
+setup-path-hold-engine:
+	$(call run_check,setup_path_hold,engine,$(CHECKS_STA),CHECK_TOP=smj_engine CHECK_NETLISTS=$(CHECKS_ENGINE_NETLIST) \
+	  $(checks_engine_views) CHECK_PARASITICS="$(call checks_parasitics,smj_engine,SS,$(CHECKS_ENGINE_SPEF))" \
+	  CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(CHECKS_DIR)/engine/setup_path_hold.txt)
+
+.PHONY: setup-path-hold-lane setup-path-hold-engine
+
 # four-state simulation of the synthesized netlists
 # The kit's cell models are written for RVT, so the simulation takes a copy under the LVT and SLVT names.
 CHECKS_CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
