@@ -4,15 +4,43 @@ HANDOFF_THREADS ?= 2
 HANDOFF_OPENROAD = openroad -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 HANDOFF_STA = sta -threads $(HANDOFF_THREADS) -no_init -no_splash -exit
 
-# A0 is the signed-off layout of each level and B0 its ECO.
+# A0 is the signed-off layout of each level and B0 its ECO. Each revision names its layouts, the lane views that its
+# top was built with, its constraints of each level and mode, and its sign-off reports.
 HANDOFF_A0_LANE ?= $(LANE_DIR)
 HANDOFF_A0_ENGINE ?= $(ENGINE_DIR)
 HANDOFF_A0_LANE_VIEWS ?= $(LANE_VIEW_DIR)
-HANDOFF_A0_CONSTRAINTS ?= constraints
+HANDOFF_A0_LANE_SDC ?= constraints/smj_lane.sdc
+HANDOFF_A0_LANE_SHIFT_SDC ?= constraints/smj_lane_shift.sdc
+HANDOFF_A0_ENGINE_SDC ?= constraints/smj_engine.sdc
+HANDOFF_A0_ENGINE_SHIFT_SDC ?= constraints/smj_engine_shift.sdc
+HANDOFF_A0_LANE_SIGNOFF ?= smj_lane
+HANDOFF_A0_ENGINE_SIGNOFF ?= smj_engine
 HANDOFF_B0_LANE ?= build/lane_b0
 HANDOFF_B0_ENGINE ?= build/engine_b0
 HANDOFF_B0_LANE_VIEWS ?= build/engine_b0/lane_views
-HANDOFF_B0_CONSTRAINTS ?= constraints
+HANDOFF_B0_LANE_SDC ?= constraints/smj_lane_b0.sdc
+HANDOFF_B0_LANE_SHIFT_SDC ?= constraints/smj_lane_shift_b0.sdc
+HANDOFF_B0_ENGINE_SDC ?= constraints/smj_engine_b0.sdc
+HANDOFF_B0_ENGINE_SHIFT_SDC ?= constraints/smj_engine_shift_b0.sdc
+HANDOFF_B0_LANE_SIGNOFF ?= smj_lane_b0
+HANDOFF_B0_ENGINE_SIGNOFF ?= smj_engine_b0
+
+# The 1.0 GHz grade has one revision, named 1ghz, built on B0's rules from the start in its own folders.
+ifeq ($(GRADE),1ghz)
+HANDOFF_REVISIONS ?= 1ghz
+handoff_key_1ghz = 1GHZ
+HANDOFF_1GHZ_LANE ?= $(LANE_DIR)
+HANDOFF_1GHZ_ENGINE ?= $(ENGINE_DIR)
+HANDOFF_1GHZ_LANE_VIEWS ?= $(LANE_VIEW_DIR)
+HANDOFF_1GHZ_LANE_SDC ?= $(LANE_SDC)
+HANDOFF_1GHZ_LANE_SHIFT_SDC ?= $(LANE_SHIFT_SDC)
+HANDOFF_1GHZ_ENGINE_SDC ?= $(ENGINE_SDC)
+HANDOFF_1GHZ_ENGINE_SHIFT_SDC ?= $(ENGINE_SHIFT_SDC)
+HANDOFF_1GHZ_LANE_SIGNOFF ?= smj_lane_1ghz
+HANDOFF_1GHZ_ENGINE_SIGNOFF ?= smj_engine_1ghz
+HANDOFF_1GHZ_RUN ?= the layouts in $(HANDOFF_1GHZ_LANE) and $(HANDOFF_1GHZ_ENGINE)
+endif
+HANDOFF_REVISIONS ?= a0 b0
 
 # The summary compares each handed-off slack with the sign-off's report of the same revision and level.
 HANDOFF_SIGNOFF_DIR ?= $(SIGNOFF_OUT)
@@ -23,24 +51,33 @@ HANDOFF_LIBERTY_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 HANDOFF_A0_RUN ?= the layouts in $(HANDOFF_A0_LANE) and $(HANDOFF_A0_ENGINE)
 HANDOFF_B0_RUN ?= the layouts in $(HANDOFF_B0_LANE) and $(HANDOFF_B0_ENGINE)
 
-handoff_revisions = a0 b0
+handoff_revisions = $(HANDOFF_REVISIONS)
 handoff_levels = smj_lane smj_engine
 handoff_modes = func shift
 handoff_corners = SS TT FF
 
-handoff_layout_a0_smj_lane = $(HANDOFF_A0_LANE)
-handoff_layout_a0_smj_engine = $(HANDOFF_A0_ENGINE)
-handoff_layout_b0_smj_lane = $(HANDOFF_B0_LANE)
-handoff_layout_b0_smj_engine = $(HANDOFF_B0_ENGINE)
-handoff_lane_views_a0 = $(HANDOFF_A0_LANE_VIEWS)
-handoff_lane_views_b0 = $(HANDOFF_B0_LANE_VIEWS)
-handoff_constraints_a0 = $(HANDOFF_A0_CONSTRAINTS)
-handoff_constraints_b0 = $(HANDOFF_B0_CONSTRAINTS)
-handoff_run_a0 = $(HANDOFF_A0_RUN)
-handoff_run_b0 = $(HANDOFF_B0_RUN)
+# A revision's settings are named by its key, such as A0 for a0. $(1) is the revision and $(2) its key.
+handoff_key_a0 = A0
+handoff_key_b0 = B0
+
+define handoff_settings
+handoff_layout_$(1)_smj_lane = $$(HANDOFF_$(2)_LANE)
+handoff_layout_$(1)_smj_engine = $$(HANDOFF_$(2)_ENGINE)
+handoff_lane_views_$(1) = $$(HANDOFF_$(2)_LANE_VIEWS)
+handoff_sdc_$(1)_smj_lane_func = $$(HANDOFF_$(2)_LANE_SDC)
+handoff_sdc_$(1)_smj_lane_shift = $$(HANDOFF_$(2)_LANE_SHIFT_SDC)
+handoff_sdc_$(1)_smj_engine_func = $$(HANDOFF_$(2)_ENGINE_SDC)
+handoff_sdc_$(1)_smj_engine_shift = $$(HANDOFF_$(2)_ENGINE_SHIFT_SDC)
+handoff_signoff_name_$(1)_smj_lane = $$(HANDOFF_$(2)_LANE_SIGNOFF)
+handoff_signoff_name_$(1)_smj_engine = $$(HANDOFF_$(2)_ENGINE_SIGNOFF)
+handoff_run_$(1) = $$(HANDOFF_$(2)_RUN)
+endef
+
+$(foreach revision,$(handoff_revisions),$(if $(handoff_key_$(revision)),\
+  $(eval $(call handoff_settings,$(revision),$(handoff_key_$(revision)))),$(error revision $(revision) has no key)))
 
 # $(1) is the revision, $(2) the level and $(3) the mode.
-handoff_sdc = $(handoff_constraints_$(1))/$(2)$(if $(filter shift,$(3)),_shift)$(if $(filter b0,$(1)),_b0).sdc
+handoff_sdc = $(handoff_sdc_$(1)_$(2)_$(3))
 
 # The kit has one set of extraction rules and the flow writes SPEFs for SS and FF alone, so TT reads the SS one.
 handoff_spef_corner = $(subst TT,SS,$(1))
@@ -74,9 +111,10 @@ endef
 # Each handed-off SDC is the project's file as read in one session of the final layout at SS, TT and FF with
 # propagated clocks, written out with every port budget counted from a named register. The log names each clock's
 # reference register with its arrival against the mean at each corner. $(1) is the revision, $(2) the level and
-# $(3) the mode.
+# $(3) the mode. A B0 file sources the A0 file beside it.
 define handoff_resolved
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(call handoff_sdc,a0,$(2),$(3)) $(call handoff_sdc,$(1),$(2),$(3)) \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(patsubst %_b0.sdc,%.sdc,$(call handoff_sdc,$(1),$(2),$(3))) \
+  $(call handoff_sdc,$(1),$(2),$(3)) \
   $(HANDOFF_DIR)/$(1)/$(2)/$(2).v $(HANDOFF_DIR)/$(1)/$(2)/$(2)_SS.spef $(HANDOFF_DIR)/$(1)/$(2)/$(2)_FF.spef \
   $(if $(filter smj_engine,$(2)),$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane.lef \
   $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/$(1)/smj_lane/smj_lane_$(corner).lib)) \
@@ -153,7 +191,7 @@ $(HANDOFF_DIR)/timing_session.tcl: flow/handoff_session.tcl
 
 # One session on any hand-off folder, for instance a case's.
 HANDOFF_SESSION_DIR ?= $(HANDOFF_DIR)
-HANDOFF_SESSION ?= a0 smj_lane func SS
+HANDOFF_SESSION ?= $(firstword $(handoff_revisions)) smj_lane func SS
 
 handoff-session:
 	@folder=$$(mktemp -d); cd $$folder && HANDOFF_LIBERTY_DIR=$(HANDOFF_LIBERTY_DIR) \
@@ -173,7 +211,7 @@ $(foreach revision,$(handoff_revisions),$(foreach level,$(handoff_levels),$(fore
 
 # summary
 # A missing sign-off report or figure fails the summary.
-handoff_signoff_name = $(2)$(if $(filter b0,$(1)),_b0)
+handoff_signoff_name = $(handoff_signoff_name_$(1)_$(2))
 handoff_signoff_reports = $(foreach revision,$(handoff_revisions),$(foreach level,$(handoff_levels),\
   $(revision) $(level) $(HANDOFF_SIGNOFF_DIR)/$(call handoff_signoff_name,$(revision),$(level))/report.json))
 

@@ -9,6 +9,14 @@ proc stop {message} {
   exit 1
 }
 
+# A revision such as a0 is named in capitals and any other by its folder.
+proc revision_name {revision} {
+  if {[regexp {^[a-z][0-9]+$} $revision]} {
+    return [string toupper $revision]
+  }
+  return "``$revision``"
+}
+
 # sign-off figures
 # The report's figures are a flat object of numbers in ns, such as setup_slack_func_SS_ns.
 set figures {}
@@ -66,7 +74,7 @@ puts $file "Timing of the hand-off"
 puts $file "======================"
 puts $file ""
 foreach {revision run} $runs {
-  puts $file "[string toupper $revision] is timed from $run."
+  puts $file "[revision_name $revision] is timed from $run."
 }
 puts $file ""
 puts $file "Each level is timed in OpenSTA by ``timing_session.tcl`` from the handed-off netlist, SPEF and constraints"
@@ -77,7 +85,8 @@ puts $file "choice. It ends with a line that says pass or FAIL, and exits with 1
 puts $file ""
 puts $file "::"
 puts $file ""
-puts $file "    HANDOFF_LIBERTY_DIR=\$FLOW_HOME/platforms/asap7/lib/NLDM HANDOFF_REVISION=a0 HANDOFF_LEVEL=smj_lane \\"
+set example [lindex $runs 0]
+puts $file "    HANDOFF_LIBERTY_DIR=\$FLOW_HOME/platforms/asap7/lib/NLDM HANDOFF_REVISION=$example HANDOFF_LEVEL=smj_lane \\"
 puts $file "      HANDOFF_MODE=func HANDOFF_CORNER=SS sta -no_init -exit HANDOFF/timing_session.tcl"
 puts $file ""
 puts $file "An endpoint that no clock reaches has no slack, so each session also counts its unconstrained endpoints."
@@ -95,7 +104,7 @@ set headings {revision level mode corner "setup WNS" "setup TNS" "hold WNS" "hol
 set first 1
 foreach line [list $headings {*}$rows] {
   if {!$first} {
-    set line [lreplace $line 0 0 [string toupper [lindex $line 0]]]
+    set line [lreplace $line 0 0 [revision_name [lindex $line 0]]]
     set line [lreplace $line 1 1 "``[lindex $line 1]``"]
   }
   set first 0
