@@ -11,8 +11,8 @@ LANE_B0_VIEW_DIR = $(ENGINE_B0_DIR)/lane_views
 ENGINE_B0_LANE_VIEW_DIR ?= $(LANE_B0_VIEW_DIR)
 LANE_B0_SDC = constraints/smj_lane_b0.sdc
 LANE_B0_SHIFT_SDC = constraints/smj_lane_shift_b0.sdc
-ENGINE_B0_SDC = constraints/smj_engine_b0.sdc
-ENGINE_B0_SHIFT_SDC = constraints/smj_engine_shift_b0.sdc
+ENGINE_B0_SDC ?= constraints/smj_engine_b0.sdc
+ENGINE_B0_SHIFT_SDC ?= constraints/smj_engine_shift_b0.sdc
 LANE_B0_VIEWS = $(LANE_B0_VIEW_DIR)/smj_lane.lef $(LANE_B0_VIEW_DIR)/smj_lane_SS.lib \
   $(LANE_B0_VIEW_DIR)/smj_lane_TT.lib $(LANE_B0_VIEW_DIR)/smj_lane_FF.lib $(LANE_B0_VIEW_DIR)/smj_lane.gds
 ENGINE_B0_LANE_VIEWS = $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane.lef $(ENGINE_B0_LANE_VIEW_DIR)/smj_lane_SS.lib \
