@@ -300,6 +300,118 @@ and the B0 ECO read them.
      - 80
      - 80
 
+1.0 GHz grade
+-------------
+
+The grade of the plan's section "Release 3.0: a 1.0 GHz grade" has its own
+functional constraints at both levels, ``constraints/smj_lane_1ghz.sdc`` and
+``constraints/smj_engine_1ghz.sdc``. Each is a whole file, written from its
+release 2.0 file with the grade's clocks, B0's hold uncertainty and transition
+limit, and the grade's budgets. The grade is closed on B0's rules from the
+start, so its shift mode takes B0's files, ``constraints/*_shift_b0.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - value
+     - release 2.0, A0
+     - 1.0 GHz grade
+   * - ``core_clk``, ``cfg_clk``
+     - 1111, 2222
+     - 1000, 2000
+   * - hold uncertainty, within a clock and between the clocks
+     - 5, 30
+     - 10, 35
+   * - data transition limit
+     - 150
+     - 110
+   * - engine's fabric stream budgets
+     - 500
+     - 450
+   * - engine's result port budgets
+     - 555
+     - 500
+   * - engine's AXI4-Lite budgets
+     - 1000
+     - 900
+   * - ``rst_n`` and ``cfg_rst_n`` maximum delays
+     - 1111, 2222
+     - 1000, 2000
+
+The setup uncertainty, derates, drivers and loads are release 2.0's. The
+engine's port budgets keep their share of the period.
+
+The lane's budgets do not scale with the period, since the wire, skew and
+clock-to-output time behind them stay as they are. They come from the top's
+measured time at each lane pin group at 1.0 ns. ``flow/lane_budgets.tcl``
+times the routed top and lane flat at SS under the grade's engine constraints
+and gives, for the worst pin of each group over the eight lanes, an input's
+late arrival after the lane's mean clock arrival, or for an output the time
+from its required arrival back to the lane's mean clock edge one period on,
+less the setup uncertainty of 33 ps. It was run on two trial tops built on
+lane views with first budgets. Run engine-grade-1 had the read data registers
+at the west end, and run engine-grade-3 had them in the spine under lanes 1
+and 5, as the grade's top now has them. Each budget is the larger measured
+time rounded up to 10 ps, plus 30 ps. The status outputs take engine-grade-3
+alone, since only its read registers stand where the grade's do.
+
+.. list-table:: Lane, 1.0 GHz grade, func mode
+   :header-rows: 1
+
+   * - port group
+     - engine's time, engine-grade-1
+     - engine's time, engine-grade-3
+     - budget outside
+     - budget inside
+   * - ``outer_*`` and ``inner_*`` inputs
+     - 351.9
+     - 275.5
+     - 390
+     - 610
+   * - ``outer_tready``, ``inner_tready``
+     - 256.8
+     - 239.8
+     - 290
+     - 710
+   * - ``rst_n``
+     - 200.3
+     - 195.7
+     - 240
+     - 760
+   * - ``res_tready``
+     - 445.6
+     - 426.3
+     - 480
+     - 520
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``
+     - 518.6
+     - 508.9
+     - 550
+     - 450
+   * - ``cfg_*``
+     - 613.8
+     - 610.1
+     - 650
+     - 350
+   * - ``stat_*``
+     - 819.4
+     - 681.5
+     - 720
+     - 280
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 575.6
+     - 573.1
+     - 610
+     - 390
+   * - ``scan_out``
+     - 594.2
+     - 585.6
+     - 630
+     - 370
+
+The sign-off configurations ``signoff/smj_lane_1ghz.toml`` and
+``signoff/smj_engine_1ghz.toml`` read these files and give the same budgets.
+
 Checks
 ------
 

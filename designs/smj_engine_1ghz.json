@@ -1,0 +1,93 @@
+{
+  "top": "smj_engine",
+  "files": [
+    "rtl/smj_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/lane_input.sv",
+    "rtl/lane_compare.sv",
+    "rtl/group_loader.sv",
+    "rtl/group_replayer.sv",
+    "rtl/lane_emitter.sv",
+    "rtl/result_fifo.sv",
+    "rtl/lane_counters.sv",
+    "rtl/smj_lane.sv",
+    "rtl/stream_slice.sv",
+    "rtl/result_merge.sv",
+    "rtl/axil_slave.sv",
+    "rtl/engine_regs.sv",
+    "rtl/smj_engine.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "smj_engine_tb",
+    "files": [
+      "model/smj_model_pkg.sv",
+      "tb/smj_bench_pkg.sv",
+      "tb/smj_engine_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=joins +seed=1",
+      "+test=joins +seed=2",
+      "+test=joins +seed=3",
+      "+test=groups",
+      "+test=latency",
+      "+test=rate",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=counters",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+1"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/smj_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "smj_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/smj_engine_1ghz.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
