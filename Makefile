@@ -29,6 +29,17 @@ HANDOFF_DIR = build/handoff_1ghz
 SIGNOFF_LOGS = build/signoff_logs_1ghz
 # The B0 readiness check forecasts a B0 ECO, which the grade does not have.
 CHECKS_LEFT_OUT = b0-readiness-lane b0-readiness-engine
+# The top's last stage runs the B0 ECO's script under the grade's own constraints on the routed top. It mends the
+# last transitions and hold ends, and lays again the moved result wires that the router wove across tracks.
+ENGINE_B0_START = build/engine_1ghz
+ENGINE_B0_DIR = build/engine_1ghz_closing
+ENGINE_B0_SDC = constraints/smj_engine_1ghz.sdc
+ENGINE_B0_SHIFT_SDC = constraints/smj_engine_shift_b0.sdc
+ENGINE_B0_LANE_VIEW_DIR = build/engine_1ghz/lane_views
+CHECKS_ENGINE_LAYOUT = build/engine_1ghz_closing/7_final.def
+CHECKS_ENGINE_NETLIST = build/engine_1ghz_closing/7_final.v
+CHECKS_ENGINE_SPEF = build/engine_1ghz_closing/7_final_CORNER.spef
+HANDOFF_1GHZ_ENGINE = build/engine_1ghz_closing
 endif
 
 %-1ghz:
@@ -110,7 +121,8 @@ signoff_runs = smj_lane_1ghz smj_engine_1ghz
 signoff_checks = own_checks
 
 $(SIGNOFF_LOGS)/smj_lane_1ghz.status: lane-final
-$(SIGNOFF_LOGS)/smj_engine_1ghz.status: engine-final $(SIGNOFF_LOGS)/smj_lane_1ghz.status
+$(SIGNOFF_LOGS)/smj_engine_1ghz.status: engine-b0 $(SIGNOFF_LOGS)/smj_lane_1ghz.status
+$(SIGNOFF_LOGS)/own_checks.status: engine-b0
 else
 signoff_runs = smj_lane smj_engine smj_lane_b0 smj_engine_b0
 signoff_checks = own_checks own_checks_b0 equivalence

@@ -16,6 +16,7 @@ LANE_VIEWS = $(LANE_VIEW_DIR)/smj_lane.lef $(LANE_VIEW_DIR)/smj_lane_SS.lib $(LA
 
 $(ENGINE_DIR)/%: export ENGINE_BUILD = $(ENGINE_DIR)
 $(ENGINE_DIR)/%: export ENGINE_THREADS := $(ENGINE_THREADS)
+$(ENGINE_DIR)/%: export ENGINE_GRADE := $(GRADE)
 $(ENGINE_DIR)/%: export ENGINE_LANE_RECORD = $(ENGINE_DIR)/lane_record.csv
 $(ENGINE_DIR)/%: export ENGINE_SDC := $(ENGINE_SDC)
 $(ENGINE_DIR)/%: export ENGINE_SHIFT_SDC := $(ENGINE_SHIFT_SDC)

@@ -55,6 +55,9 @@ foreach port {0 1} {
   }
   dict set group_prefixes merge_$port $prefixes
 }
+if {$grade eq "1ghz"} {
+  dict set group_prefixes readout {u_engine_regs.response_read_data u_engine_regs.lane_write_data}
+}
 dict set group_prefixes configuration {u_engine_regs. u_axil_slave. u_cfg_clock_mux. u_core_reset_sync. u_cfg_reset_sync.}
 
 set owner [dict create]
@@ -165,6 +168,16 @@ make_region output_1 $east_x0 [$core yMin] [$core xMax] $spine_middle
 
 # configuration, clock multiplexer and reset synchronizers at the west end
 make_region configuration [$core xMin] [$core yMin] [expr {$west_end - $halo}] [$core yMax]
+
+# In the 1.0 GHz grade the read data and write merge registers, with the multiplexer that selects a lane's status, lie
+# in the spine under the configuration and status pins of lanes 1 and 5. At the west end the status of lanes 3 and 7
+# ran some 540 um to them, and the read missed by 1.1 ps at 1.0 ns (engine-grade-1). The region stops short of the
+# result pins and the channel, whose repeaters the detailed placer would push out of it.
+if {$grade eq "1ghz"} {
+  lassign [pin_span u_lane_1 {cfg_*}] readout_x0 -
+  lassign [pin_span u_lane_1 {res_*}] readout_x1 -
+  make_region readout $readout_x0 $spine_bottom $readout_x1 $spine_top
+}
 
 # Fabric inputs stay unbuffered. A buffer at a pin above a lane can only be legalized into a channel,
 # and its wire would then cross the lane, where only M7 is free.

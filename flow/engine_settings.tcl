@@ -21,6 +21,8 @@ set site asap7sc7p5t
 set row_height 0.27
 set site_width 0.054
 set thread_count $::env(ENGINE_THREADS)
+# empty for release 2.0, 1ghz for the 1.0 GHz grade
+set grade [expr {[info exists ::env(ENGINE_GRADE)] ? $::env(ENGINE_GRADE) : ""}]
 
 # floorplan
 set lane_master smj_lane

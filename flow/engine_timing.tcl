@@ -98,7 +98,9 @@ proc buffer_slow_nets {parasitics} {
       continue
     }
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net ne "NULL" && ![$net isDoNotTouch] && [llength [$net getBTerms]] == 0} {
+    # A clock buffer's input can read as a data pin here. A buffer halfway along a tree branch left a clock pin 158 um
+    # from it at 88.8 ps (engine-grade-3), so clock nets are left to the tree's own repair.
+    if {$net ne "NULL" && ![$net isDoNotTouch] && [llength [$net getBTerms]] == 0 && [$net getSigType] ne "CLOCK"} {
       lappend nets [$net getName]
     }
   }

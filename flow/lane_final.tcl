@@ -10,7 +10,7 @@ read_db $build_dir/6_route.odb
 # final views
 write_db $build_dir/7_final.odb
 write_def $build_dir/7_final.def
-write_verilog -remove_cells [list $tap_master {*}$filler_cells] $build_dir/7_final.v
+write_verilog -remove_cells [list $tap_master {*}$filler_cells {*}$slvt_filler_cells] $build_dir/7_final.v
 write_verilog -include_pwr_gnd $build_dir/7_final_power.v
 
 # parasitics

@@ -62,7 +62,11 @@ if {$missed > 0} {
 # fillers
 # Plain fillers go in after routing. Decaps are left out, since their M1 shapes would move wires and timing.
 set taps [llength [get_cells -filter "ref_name == $tap_master"]]
-filler_placement $filler_cells
+set fillers $filler_cells
+if {[slvt_share] > 0} {
+  lappend fillers {*}$slvt_filler_cells
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose -report_file_name $reports/route_check_placement.txt
 check_supplies

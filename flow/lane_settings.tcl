@@ -128,6 +128,8 @@ set case_ports {scan_en test_mode}
 # detailed routing
 set route_seed 7
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills beside an SLVT cell with SLVT fillers, whose implant matches.
+set slvt_filler_cells {FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 set_thread_count $thread_count
 
