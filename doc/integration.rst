@@ -21,8 +21,8 @@ upper row, mirrored about the x axis, and lanes 4 to 7 the lower row, so every
 lane's pin edge faces the spine.
 
 The outline of releases 1.0 and 1.1, 624.132 by 216.540 um with a spine of
-75.048 um that carried every result bus, is still built with
-``ENGINE_RESULT_BUSES = spine`` but is no longer the flow's default.
+75.048 um that carried every result bus, builds from release 1.1's commit,
+09c2edf.
 
 .. list-table:: Lower-left corners of the lanes in run signoff-clean-4
    :header-rows: 1

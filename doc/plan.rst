@@ -665,8 +665,8 @@ each keeping the wires per micron that the global route of engine-route-1
 carried there. The binding cut is amid the stream slices of lanes 1 and 5,
 where 800 of 1,190 wires stay, which gives a spine of 50.472 um and a die of
 624.132 by 191.970 um (119,815 um2, run engine-area-6). This is the flow's
-outline from release 2.0 on. ``ENGINE_RESULT_BUSES = spine`` still builds
-the outline of release 1.1.
+outline from release 2.0 on. Release 1.1's outline, with every result bus in
+the spine, builds from its own commit, 09c2edf.
 
 The drop to the landing buffer carries more capacitance a micron on M7 over
 the merge's lane than the run on M6, about 0.23 against 0.13 fF in the
