@@ -56,6 +56,24 @@ smj_lane,setup_slack_ns,0.097909
 smj_lane,synth_cells,8527
 smj_lane,timed_endpoints,14584
 smj_lane,wire_length_um,122170
+smj_lane_1ghz,bench_engine_tuples_per_kcycle,2000
+smj_lane_1ghz,bench_lane_latency_cycles,10
+smj_lane_1ghz,bench_lane_records_per_kcycle,1000
+smj_lane_1ghz,bench_lane_tuples_per_kcycle,996
+smj_lane_1ghz,bench_workload_begin_ns,565
+smj_lane_1ghz,bench_workload_end_ns,2565
+smj_lane_1ghz,cell_area_um2,2256.2
+smj_lane_1ghz,core_area_um2,8820.9
+smj_lane_1ghz,die_area_um2,9705.03
+smj_lane_1ghz,excepted_endpoints,0
+smj_lane_1ghz,exceptions,4
+smj_lane_1ghz,hold_slack_ns,0.008586
+smj_lane_1ghz,period_ns,1
+smj_lane_1ghz,power_mw,27.002
+smj_lane_1ghz,setup_slack_ns,0.024329
+smj_lane_1ghz,synth_cells,8813
+smj_lane_1ghz,timed_endpoints,14584
+smj_lane_1ghz,wire_length_um,127625
 smj_lane_b0,bench_engine_tuples_per_kcycle,2000
 smj_lane_b0,bench_lane_latency_cycles,10
 smj_lane_b0,bench_lane_records_per_kcycle,1000
