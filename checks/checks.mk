@@ -115,6 +115,28 @@ setup-path-hold-engine:
 
 .PHONY: setup-path-hold-lane setup-path-hold-engine
 
+# the grade's lane abstract against release 2.0's: size, pins with the supply pins, and the M6 obstructions that keep
+# the top's tracks free
+LANE_ABSTRACT_REFERENCE = build/engine/lane_views/smj_lane.lef
+LANE_ABSTRACT_GRADE = build/engine_1ghz/lane_views/smj_lane.lef
+
+lane-abstract-check:
+	@$(MAKE) --no-print-directory GRADE= $(LANE_ABSTRACT_REFERENCE)
+	@$(MAKE) --no-print-directory GRADE=1ghz $(LANE_ABSTRACT_GRADE)
+	@python3 -B checks/lane_abstract.py $(LANE_ABSTRACT_REFERENCE) $(LANE_ABSTRACT_GRADE)
+
+# The check must fail on a moved pin and on one more M6 obstruction.
+lane-abstract-cases: lane-abstract-check
+	@mkdir -p build/cases/lane_abstract
+	@for fault in pin obstruction; do \
+	  python3 -B checks/lane_abstract.py --fault $$fault $(LANE_ABSTRACT_REFERENCE) build/cases/lane_abstract/$$fault.lef; \
+	  if python3 -B checks/lane_abstract.py $(LANE_ABSTRACT_REFERENCE) build/cases/lane_abstract/$$fault.lef; then \
+	    echo "lane_abstract case $$fault: FAIL, the check passed"; exit 1; \
+	  else echo "lane_abstract case $$fault: pass, the check failed"; fi; \
+	done
+
+.PHONY: lane-abstract-check lane-abstract-cases
+
 # four-state simulation of the synthesized netlists
 # The kit's cell models are written for RVT, so the simulation takes a copy under the LVT and SLVT names.
 CHECKS_CELL_MODELS = $(CHECKS_DIR)/cells/asap7_cells.v
