@@ -106,6 +106,11 @@ set place_density 0.35
 set global_placement_options [expr {[info exists ::env(ENGINE_PLACEMENT_OPTIONS)] ? $::env(ENGINE_PLACEMENT_OPTIONS) : ""}]
 set repair_design_options [expr {[info exists ::env(ENGINE_REPAIR_OPTIONS)] ? $::env(ENGINE_REPAIR_OPTIONS) : ""}]
 set region_density 0.6
+# At 1.0 GHz the repair after global routing filled a merge region past what the detailed placer could legalize
+# (engine-grade-4), so the grade's merge regions reach west to the stream slices of lanes 3 and 7.
+if {$grade eq "1ghz"} {
+  set region_density 0.52
+}
 # Cells piled up to 80% in a 2 um column of the spine at each lane's first pins, where its stream region begins, the
 # result buses and the channels' repeaters pass, and the router left its shorts. The placer keeps that corner,
 # from the channel's edge into the lane's span, under this density, and every cell keeps a free site on each side.
