@@ -53,6 +53,12 @@ foreach bterm [$block getBTerms] {
 }
 # fabric wires over the lanes stay as they are
 set_dont_touch [get_nets -of_objects [get_ports {outer_t* inner_t*} -filter "direction == input"]]
+# In the grade the ready outputs' wires over the lanes stay as well. Design repair could not bring the port's
+# transition under the target on global-route estimates and put two more buffers ahead of the port at each call,
+# 20 in all and 360 ps on outer_tready[0] (engine-grade-5).
+if {$grade eq "1ghz"} {
+  set_dont_touch [get_nets -of_objects [get_ports {outer_tready* inner_tready*}]]
+}
 legalize
 puts "Port buffers: $port_buffers ports buffered"
 

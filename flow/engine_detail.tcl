@@ -63,6 +63,10 @@ tee -variable limits {report_check_types -max_slew -violators}
 set stronger {}
 foreach {- name} [regexp -all -inline -line {^(\S+/\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $limits] {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+  # a net driven from a port has no driving cell to change
+  if {[llength $driver] == 0} {
+    continue
+  }
   set cell [get_cells -of_objects $driver]
   set master [get_property $cell ref_name]
   # the moved result buses' repeaters are of the clock buffers' kinds and stay as placed

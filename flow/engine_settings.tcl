@@ -186,6 +186,10 @@ set port_buffer BUFx2_ASAP7_75t_L
 set input_delay_cell HB4xp67_ASAP7_75t_L
 # A fabric output's buffer drives the whole wire over its lane and the port's 10 fF, where a BUFx6f gave 152 ps at SS.
 set fabric_output_buffer BUFx12f_ASAP7_75t_L
+# The grade's ready outputs keep the port buffer as their only driver over the lane, so it takes the next size up.
+if {$grade eq "1ghz"} {
+  set fabric_output_buffer BUFx16f_ASAP7_75t_L
+}
 set slew_buffer BUFx12f_ASAP7_75t_L
 # test inputs that both modes hold by case analysis
 set case_ports {scan_en test_mode}
