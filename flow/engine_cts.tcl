@@ -62,6 +62,20 @@ if {$grade eq "1ghz"} {
 legalize
 puts "Port buffers: $port_buffers ports buffered"
 
+# In the grade the fabric ports' buffers keep the places found here. Setup repair moved some up to 65 um into the spine,
+# and the wire from the port then ran on through the spine at up to 252 ps of transition (engine-grade-6).
+if {$grade eq "1ghz"} {
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(outer|inner)_t} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      foreach term [[$bterm getNet] getITerms] {
+        if {[string match port_buffer* [[$term getInst] getName]]} {
+          [$term getInst] setPlacementStatus FIRM
+        }
+      }
+    }
+  }
+}
+
 # clock gates
 # The RTL's ICGx1 gates drive the root of their gated branch through tens of microns of wire, at up to 92 ps of transition,
 # and their branches then arrive up to 70 ps apart. Stronger gates let the tree builder balance the branches within 30 ps.
