@@ -910,6 +910,73 @@ margins above, so the ECO of each level (``eco/``) found nothing to change on
 the layouts of lane-route-3 and engine-route-1, and the B0 layouts equal the A0
 layouts (runs lane-b0-1 and engine-b0-1).
 
+Release 3.0: a 1.0 GHz grade
+----------------------------
+
+The grade runs the core clock at 1.000 GHz and the configuration clock at
+500 MHz, for fabric that runs HBM3E at 8.0 Gb/s per pin. It is a new layout of
+both levels in release 2.0's outlines, with the same lane abstract, SRAM
+places, power grid, lane rows, spine and result-bus plan, so the chip's
+floorplan takes either grade unchanged. It is closed on B0's hold and
+transition rules from the start and has no ECO revision. The RTL is the same
+as release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - locked limits
+     - functional constraints
+   * - lane
+     - ``signoff/smj_lane_1ghz.toml``
+     - ``signoff/smj_lane_1ghz.limits.toml``
+     - ``constraints/smj_lane_1ghz.sdc``
+   * - engine
+     - ``signoff/smj_engine_1ghz.toml``
+     - ``signoff/smj_engine_1ghz.limits.toml``
+     - ``constraints/smj_engine_1ghz.sdc``
+
+Shift mode takes B0's constraints. The engine's port budgets keep their share
+of the period, 450 ps for the fabric streams, 500 ps for the result ports and
+0.9 ns for AXI4-Lite. The lane's budgets come from the top's measured time at
+each lane pin group at 1.0 ns, as the constraints document derives them in
+its section 1.0 GHz grade.
+
+The same flow builds the grade in folders of its own (``GRADE=1ghz``, or a
+target name ending in ``-1ghz``). The grade differs from release 2.0 in these
+steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - release 2.0
+     - 1.0 GHz grade
+   * - read data and write merge registers, with the status multiplexer
+     - at the west end with the configuration registers
+     - in the spine under the configuration and status pins of lanes 1 and 5,
+       which halves the longest status wire
+   * - merge regions
+     - 60% full at placement
+     - 52%, reaching west to the stream slices of lanes 3 and 7
+   * - fabric ports' buffers
+     - placed by the lanes' edges, then free
+     - fixed by the lanes' edges, the ready outputs' wires over the lanes
+       left alone and driven by a ``BUFx16f_ASAP7_75t_L``
+   * - last stage of the top
+     - the final reports
+     - the B0 ECO's script under the grade's constraints, which mends the last
+       transitions and hold ends and lays again woven moved wires
+   * - fillers in the lane
+     - LVT
+     - SLVT beside SLVT cells
+
+Both levels use SLVT only where setup repair swaps a cell on a miss, the lane
+within its cap of 28%, with the cells of most slack returned to LVT, and the
+top in LVT alone. Hold repair keeps every setup slack at zero or above, as in
+release 2.0.
+
 Differences from the first plan
 -------------------------------
 
