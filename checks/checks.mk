@@ -113,7 +113,13 @@ setup-path-hold-engine:
 	  $(checks_engine_views) CHECK_PARASITICS="$(call checks_parasitics,smj_engine,SS,$(CHECKS_ENGINE_SPEF))" \
 	  CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(CHECKS_DIR)/engine/setup_path_hold.txt)
 
-.PHONY: setup-path-hold-lane setup-path-hold-engine
+# the top's worst setup slack at SS by kind of path, a report for the run records
+path-groups-engine:
+	$(call run_check,path_groups,engine,$(CHECKS_STA),CHECK_TOP=smj_engine CHECK_NETLISTS=$(CHECKS_ENGINE_NETLIST) \
+	  $(checks_engine_views) CHECK_PARASITICS="$(call checks_parasitics,smj_engine,SS,$(CHECKS_ENGINE_SPEF))" \
+	  CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(CHECKS_DIR)/engine/path_groups.txt)
+
+.PHONY: setup-path-hold-lane setup-path-hold-engine path-groups-engine
 
 # the grade's lane abstract against release 2.0's: size, pins with the supply pins, and the M6 obstructions that keep
 # the top's tracks free
