@@ -170,11 +170,6 @@ set repair_wire_length 80
 # Hold is repaired to 15 ps, above the B0 revision's 10. The sign-off read the fabric inputs into the stream slices
 # about 12 ps worse than the flow did, and missed hold there by 1.5 ps at FF after a repair to 10 ps.
 set hold_margin 15
-# The grade's closing stage repairs hold to 0 ps on the sign-off's parasitics, so its flow keeps 5 ps. At 15 ps the
-# top's hold buffers took 11.7% of its cell area (engine-grade-7).
-if {$grade eq "1ghz"} {
-  set hold_margin 5
-}
 # The fabric inputs' budgets count from the register nearest the mean clock arrival. Timed flat, that mean takes in
 # the lanes' registers, which come about 30 ps before the top's own at FF, and an input into a stream slice repaired
 # to 15 ps read -0.2 ps there (signoff-clean-2), -5.2 ps under B0. The fabric inputs' delay cells and the last hold
