@@ -8,7 +8,8 @@ and the test or run in this repository that covers it. A second review of
 the plan, from the requirements and the plan alone, added the cases S1 to S5.
 The testbench found S6 against the interface specification. The plan's
 section After release 1.0 added the cases A1 to A4, for the top's area and the
-hand-off.
+hand-off, and its section After release 2.0 the cases G1 to G5, for the 1.0 GHz
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,55 @@ hand-off.
        sign-off's slack.
      - runs handoff-2 and handoff-3, and handoff-case-1, where the session
        fails on an SDC that sources a missing file
+   * - G1
+     - serious
+     - The lane's ``cfg_select[0]`` into a counter register used 367 ps inside
+       the lane. Kept at 650 ps outside it failed by 17 ps at 1.0 ns, and
+       scaled to the period's share, 585 ps was 10 ps below the 595 ps that
+       the top needs, which does not shrink with the clock.
+     - The engine's port budgets keep their share of the period. The lane's
+       budgets come from the top's measured time at each lane pin group at
+       1.0 ns, with a table in the constraints document.
+     - the budget table of the constraints document (runs engine-grade-1 and
+       engine-grade-3), the lane's sign-off (lane-grade-3), the top's and the
+       flat timing across the hierarchy in the grade's sign-off run, and the
+       top's time at each pin group on the grade's final layouts
+   * - G2
+     - serious
+     - The status read from lane 3's ``stat_overflow`` into the read data
+       spent 800 ps in the top, about 26 ps short at 1.0 ns, and the transit
+       slice's ready into ``u_lane_4/res_tready`` kept about 8 ps.
+     - Both are binding paths of the grade. A register off the latency path
+       is allowed as a patch where layout cannot close the read. The read
+       data registers and the status multiplexer moved into the spine under
+       lanes 1 and 5, and the RTL needed no patch.
+     - runs engine-grade-1 (status read -1.1 ps at the west end) and
+       engine-grade-3 (+25.3 ps worst, the read off the worst paths), and the
+       grade's routed top
+   * - G3
+     - serious
+     - The top's worst path, ``res1_tready`` into the output slice's clock
+       gate, carried three hold buffers, and the lane's ``cfg_select`` path
+       two.
+     - At both levels hold repair takes no setup slack from an end that is
+       setup-critical at 1.0 ns.
+     - the hold buffers on each level's 20 worst setup paths, counted by
+       ``make setup-path-hold-lane`` and ``-engine`` in the record of the
+       grade's runs, where the lane's worst end still carries two
+   * - G4
+     - minor
+     - Only paths in ``core_clk`` lose about 111 ps. A ``cfg_clk`` path loses
+       222 ps, AXI4-Lite ports 122, fabric ports 61 and result ports 56.
+     - The plan gives the loss for each kind of path.
+     - the top's timing at 1.0 ns by path group in the record of the grade's
+       runs
+   * - G5
+     - minor
+     - The SRAM power of 3.4 mW was called 3 mW scaled with the clock, which
+       is 3.33 mW. The grade's table left out the uncertainty between the
+       clocks, and the grade cannot include the 900 MHz locked limits.
+     - 3.4 mW is rounded up, the uncertainty between the clocks is in the
+       grade's constraints, and the grade has locked limits of its own.
+     - ``signoff validate`` on ``smj_lane_1ghz.limits.toml`` and
+       ``smj_engine_1ghz.limits.toml``, and the static drop at 3.4 mW a SRAM
+       in the grade's sign-offs

@@ -771,6 +771,51 @@ traced. The two untimed ends of the top in func mode are the first stages of
 the two reset synchronizers, which the reset ports reach under a maximum delay
 alone, as the constraints intend.
 
+1.0 GHz grade
+-------------
+
+The engine comes in two grades with the same outline, pins, lane places,
+supply pins and M9 grid, so the chip's floorplan takes either unchanged. The
+900 MHz grade is release 2.0. The 1.0 GHz grade runs ``clk`` at 1.000 GHz and
+``cfg_clk`` at 500 MHz, for fabric that runs HBM3E at 8.0 Gb/s per pin, and is
+built on the B0 rules of hold uncertainty and data transition from the start.
+It has one revision. Its lane's abstract equals release 2.0's, so the lanes'
+pins and the M6 tracks kept over them for the top are where they were.
+
+The chip chooses a grade by the views it places and the clocks it builds. Each
+grade's timing holds only at its own clocks, so the 1.0 GHz views are used with
+the 1.0 GHz clocks, and the 900 MHz views with the 900 MHz clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 900 MHz (release 2.0)
+     - 1.0 GHz grade
+   * - ``clk``, ``cfg_clk``
+     - 1.111 ns, 2.222 ns
+     - 1.000 ns, 2.000 ns
+   * - fabric stream budgets, each way
+     - 500 ps
+     - 450 ps
+   * - result port budgets, each way
+     - 555 ps
+     - 500 ps
+   * - AXI4-Lite budgets, each way
+     - 1.0 ns
+     - 0.9 ns
+   * - hold uncertainty, within a clock and between the clocks
+     - 5 and 30 ps A0, 10 and 35 ps B0
+     - 10 and 35 ps
+   * - data transition limit
+     - 150 ps A0, 110 ps B0
+     - 110 ps
+
+The scan shift at 10 ns, the resets and the clock multiplexer are the same in
+both grades. ``make handoff-1ghz`` writes the grade's
+views, in one revision folder named ``1ghz``, into ``build/handoff_1ghz/``,
+with its own timing session script and summary.
+
 Open items
 ----------
 
