@@ -70,6 +70,8 @@ help:
 	@echo "make engine-b0   the engine top's B0 ECO on its routed A0 layout"
 	@echo "make signoff     A0 and B0 of every level to GDS, their sign-off and the own checks"
 	@echo "make handoff     the hand-off views of A0 and B0 with their timing summary"
+	@echo "make signoff-1ghz  the 1.0 GHz grade of both levels to GDS, its sign-off and own checks"
+	@echo "make handoff-1ghz  the hand-off views of the 1.0 GHz grade with their timing summary"
 
 # sign-off of the function at both levels
 # The two levels run side by side on half the jobs each, and each level's output is shown whole when it ends.
