@@ -2,7 +2,8 @@ Durban-SMJ sort-merge join engine
 =================================
 
 Durban-SMJ is the eight-lane sort-merge join engine of a database join
-accelerator, built in ASAP7 for 900 MHz. Each lane (`smj_lane`) joins an outer
+accelerator, built in ASAP7 for 900 MHz, with a 1.0 GHz grade in the same
+outlines. Each lane (`smj_lane`) joins an outer
 and an inner key-sorted stream of 128-bit records through a two-bank group
 buffer of four 256x64 SRAMs, and gives inner, left outer, semi or anti join
 tuples of 192 bits. The engine top (`smj_engine`) holds the eight lanes, a
@@ -20,6 +21,10 @@ signoff` run from a clean checkout of commit 314a5f2 (run signoff-clean-4,
 recorded in `runs/signoff_clean_4.rst`), which builds A0 and B0 of both levels
 to GDS and runs the sign-off command on all four configurations and every own
 check, unless a row names another run. Its layouts are those of release 2.0.
+Run signoff-clean-5 (`runs/signoff_clean_5.rst`) repeated the target on commit
+91909c9, after the fixes of release 2.0's review, and built the same four
+layouts byte for byte, with the A0 top's levels check now judged on its own
+lane's run (29 checks).
 Each open item stands in `signoff/pending` with its figure and cause, and the
 runs and their commits are in `runs/runs.csv`.
 
@@ -81,7 +86,7 @@ its A0 netlist stand in for the lane.
 The outlines are 139.32 by 69.66 um (9,705 um2) for the lane, unchanged since
 the freeze, and 624.132 by 191.970 um (119,815 um2) for the engine top from
 release 2.0 on. Both meet the locked outline goals, whose die area for the top
-still reads release 1.0's 135,150 um2. After the freeze an RTL change needs a
+is release 2.0's outline, at most 119,816 um2. After the freeze an RTL change needs a
 reason from a report, a review or a failing test.
 
 Release 1.0 is A0 of both levels at commit e4d9a95. `signoff run --release`
@@ -106,10 +111,10 @@ lane (lane-release-2, 29 checks) and the engine top (engine-release-2,
 hand-off is that of run handoff-4 (`runs/handoff_4.rst`), whose top timing
 reads within 0.9 ps of the sign-off's in func mode, since the top's parasitics
 now come from OpenROAD's extraction as the sign-off's do. B0 is not released at
-either level. `ENGINE_RESULT_BUSES=spine` still builds release 1.1's top.
+either level. Release 1.1's outline, with every result bus in the spine,
+builds from its own commit, 09c2edf.
 
-Open besides B0: the locked goal on the top's die area still reads 135,150 um2
-and is to be brought to the new outline in the locked limits. The top's hold
+Open besides B0: the top's hold
 buffers take 7.26% of its cell area against the limit of 8%, after the fabric
 inputs' hold was repaired 25 ps early for timing across the hierarchy
 (`runs/fabric_hold_1.rst`). The flow does not check the moved wires' routes
@@ -177,10 +182,14 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutant checks at both levels side by side, the lane through placement with its equivalence and floorplan checks, the early sign-off of both levels and the top's floorplan check |
-| `make signoff` | A0 and B0 of both levels to GDS, the sign-off of all four configurations, the B0 equivalences and every own check of both revisions; `SIGNOFF_FLAGS=--record` or `--release` passes on |
+| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutant checks at both levels side by side, the lane through placement with its equivalence and floorplan checks, the early sign-off of both levels and the top's floorplan check, and the same early checks of the 1.0 GHz grade |
+| `make signoff` | A0 and B0 of both levels to GDS, the sign-off of all four configurations, the B0 equivalences and every own check of both revisions; `SIGNOFF_FLAGS=--record` or `--release` passes on. It runs at most four parts at once and the two top sign-offs one after the other, since a top's sign-off takes up to 14 GB; it took 2 h 6 min on 15 cores, with the machine's memory in use at up to 32 GB with other work beside it (signoff-clean-5), so it wants a machine of 48 GB |
+| `make signoff-1ghz` | the 1.0 GHz grade of both levels to GDS, its two sign-offs and its own checks; `SIGNOFF_FLAGS` passes on |
+| `make lane-final-1ghz`, `make engine-b0-1ghz` | the grade's lane, and the grade's top with its closing stage; any target name ending in `-1ghz` runs that target for the grade |
+| `make handoff-1ghz` | the grade's views into `build/handoff_1ghz/`, with its timing session script and summary |
+| `make lane-abstract-check`, `make lane-abstract-cases` | the grade's lane abstract against release 2.0's (size, pins, supply pins, M6 obstructions), and the check on a moved pin and an added obstruction, where it must fail |
+| `make setup-path-hold-lane`, `make setup-path-hold-engine`, `make path-groups-engine` | reports for the run records: hold buffers on each level's 20 worst setup paths, and the top's worst setup slack by kind of path |
 | `make lane-final`, `make engine-final` | A0 of the lane or the top from RTL to a routed database and GDS |
-| `make engine-final ENGINE_RESULT_BUSES=spine` | the top of release 1.1, with every result bus in a 75.048 um spine |
 | `make lane-b0`, `make engine-b0` | the B0 ECO of the lane or the top on its routed A0 database |
 | `make lane-b0-equivalence`, `make engine-b0-equivalence` | each B0 netlist proved equal to its A0 netlist |
 | `make handoff` | the GDS, LEF, Liberty, netlist, SPEF and resolved SDC of A0 and B0 at both levels into `build/handoff/`, with the timing session script and a timing summary made from the handed-off files alone |
