@@ -412,6 +412,14 @@ alone, since only its read registers stand where the grade's do.
 The sign-off configurations ``signoff/smj_lane_1ghz.toml`` and
 ``signoff/smj_engine_1ghz.toml`` read these files and give the same budgets.
 
+The top's flow times the lanes by their views, not by these budgets, so the
+top may spend more than a budget where the lane spends less. On the grade's
+final top (run engine-grade-7) the engine's time is within the budget at
+every group but three: the results take 571.1 ps against 550, the scan inputs
+656.1 against 610 and the scan outputs 689.4 against 630. The lane's own
+slack at those pins covers them, which the flat timing across the hierarchy
+judges.
+
 Checks
 ------
 

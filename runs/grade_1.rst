@@ -6,7 +6,10 @@ the release 2.0 flow with the grade's constraints (``make lane-final-1ghz``,
 ``make engine-b0-1ghz``), in release 2.0's outlines. Each run below changed
 one thing on the evidence of the one before it. All figures are the flow's
 own at SS for setup and FF for hold, on extracted wires, unless a line names
-the sign-off.
+the sign-off. Runs lane-grade-1 and lane-grade-2 and engine-grade-1 to
+engine-grade-3 took budgets and regions from the working tree of commit
+91909c9 before they were committed, and the runs table names the commit that
+each later run built.
 
 Synthesis at 1.0 ns
 -------------------

@@ -51,3 +51,16 @@ ci-9,214f25c,both,"CI on a clean clone, 18 min 45 s",,,,,,,,ci.rst
 handoff-4,214f25c,both,"make handoff on the layouts of signoff-clean-4, 43 files",30.3,0,14.3,,,,,handoff_4.rst
 lane-release-2,214f25c,smj_lane,"signoff run --release, SIGNOFF PASS, 29 checks",97.9,0,8.9,0,0,2124,13019,release_2.rst
 engine-release-2,214f25c,smj_engine,"signoff run --release, SIGNOFF PASS, 30 checks",29.9,0,14.3,0,0,7892,52262,release_2.rst
+signoff-clean-5,91909c9,smj_lane,"make signoff, SIGNOFF PASS",97.9,0,8.9,0,0,2124,13019,signoff_clean_5.rst
+signoff-clean-5,91909c9,smj_engine,"make signoff, SIGNOFF PASS, B0 open on tool rows",29.9,0,14.3,0,0,7892,52262,signoff_clean_5.rst
+lane-grade-1,91909c9,smj_lane_1ghz,"final, first budgets",45.2,0,10.1,0,,,14292,grade_1.rst
+lane-grade-2,91909c9,smj_lane_1ghz,"detailed route, stopped at fill",37.5,0,22.2,0,,,14283,grade_1.rst
+lane-grade-3,ffc04b3,smj_lane_1ghz,"signoff run --record, SIGNOFF PASS, 28 checks",24.3,0,8.6,0,0,2256,14566,grade_1.rst
+engine-grade-1,91909c9,smj_engine_1ghz,final,-1.1,-1.1,14.1,0,,,54995,grade_1.rst
+engine-grade-2,91909c9,smj_engine_1ghz,"repaired global route, stopped",-310.2,-17354.6,33.4,0,,,52387,grade_1.rst
+engine-grade-3,91909c9,smj_engine_1ghz,final,25.3,0,12.2,0,,,54804,grade_1.rst
+engine-grade-4,ffc04b3,smj_engine_1ghz,"global route, detailed placement failed",,,,,,,,grade_1.rst
+engine-grade-5,f52975c,smj_engine_1ghz,"detailed route, transition step stopped",-53.7,-53.7,31.6,0,,,,grade_1.rst
+engine-grade-6,27259fe,smj_engine_1ghz,final,37.1,0,7.4,0,,,57418,grade_1.rst
+engine-grade-7,8abe96b,smj_engine_1ghz,closing stage,50.0,0,14.0,0,0,8019,57832,grade_1.rst
+engine-grade-8,5126317,smj_engine_1ghz,"final, closing stage failed",35.6,0,4.7,0,,7667,51007,grade_1.rst
