@@ -18,6 +18,25 @@ smj_engine,setup_slack_ns,0.029923
 smj_engine,synth_cells,22008
 smj_engine,timed_endpoints,41378
 smj_engine,wire_length_um,1.20675e+06
+smj_engine_1ghz,bench_engine_tuples_per_kcycle,2000
+smj_engine_1ghz,bench_lane_latency_cycles,10
+smj_engine_1ghz,bench_lane_records_per_kcycle,1000
+smj_engine_1ghz,bench_lane_tuples_per_kcycle,996
+smj_engine_1ghz,bench_workload_begin_ns,565
+smj_engine_1ghz,bench_workload_end_ns,2565
+smj_engine_1ghz,cell_area_um2,8018.68
+smj_engine_1ghz,core_area_um2,118057
+smj_engine_1ghz,die_area_um2,119815
+smj_engine_1ghz,excepted_endpoints,10
+smj_engine_1ghz,exceptions,9
+smj_engine_1ghz,hold_slack_ns,0.014048
+smj_engine_1ghz,max_delays_ns,3
+smj_engine_1ghz,period_ns,1
+smj_engine_1ghz,power_mw,225.112
+smj_engine_1ghz,setup_slack_ns,0.052919
+smj_engine_1ghz,synth_cells,22039
+smj_engine_1ghz,timed_endpoints,41377
+smj_engine_1ghz,wire_length_um,1.16429e+06
 smj_engine_b0,bench_engine_tuples_per_kcycle,2000
 smj_engine_b0,bench_lane_latency_cycles,10
 smj_engine_b0,bench_lane_records_per_kcycle,1000
