@@ -111,3 +111,15 @@ beside the release runs of both levels and a hand-off run::
    ci-lane-flow passed in 15 s
    ci-early passed in 209 s
    ci: 3 passed, 0 failed
+
+Run ci-10 took commit 6c2df80, the first with the 1.0 GHz grade's early part,
+the same way. It passed in 23 min 50 s, beside two sign-offs of the grade's
+top, which slowed every part. The grade's part built on the layouts that the
+machine's router had already made for the grade's flow::
+
+   ci-function passed in 910 s
+   ci-lane-flow passed in 16 s
+   ci-early passed in 257 s
+   ci-early-1ghz passed in 247 s
+   ci: 4 passed, 0 failed
+   engine_floorplan smj_engine: pass, die 624.132 x 191.970 um (119814.6 um2), spine 50.472 um, widest channel 9.864 um, 2710 ports on their sides

@@ -130,6 +130,58 @@ and IR drop are estimates, and the DRC deck judged only the windows that it
 drew. The sign-off's lock check had no locked copy beside the clean checkout and
 was not applicable there. It passes in the project's own checkout.
 
+1.0 GHz grade
+-------------
+
+The grade of the plan's section "Release 3.0: a 1.0 GHz grade" is a layout of
+both levels at 1.0 GHz in release 2.0's outlines, on B0's rules, from the
+same RTL. `make signoff-1ghz` builds and signs it off in folders of its own,
+and release 2.0 stays the default of `make signoff`. Its figures come from
+the grade's sign-off in a clean clone (run signoff-grade-1,
+`runs/signoff_grade_1.rst`), the lane's at commit 9eee8d7 and the top's with
+the own checks at commit d6c51cc, whose lane inputs are the same. Its layouts
+are those of runs lane-grade-3 and engine-grade-7 (`runs/grade_1.rst`).
+
+| target | limit | measured | run | state |
+|---|---|---|---|---|
+| lane setup, SS, 1.0 ns | slack at least 0 | +24.3 ps | signoff-grade-1 | met |
+| lane hold, FF | slack at least 0 | +8.6 ps | signoff-grade-1 | met |
+| engine setup, SS, 1.0 ns | slack at least 0 | +52.9 ps | signoff-grade-1 | met |
+| engine hold, FF | slack at least 0 | +14.0 ps | signoff-grade-1 | met |
+| flat timing across the hierarchy | slack at least 0 | +41.9 ps setup SS, +8.5 ps hold FF | signoff-grade-1 | met |
+| data transition | 110 ps | 100.8 ps lane, 109.6 ps top at SS | signoff-grade-1 | met |
+| clock transition at every tree pin, own check | 80 ps | 55.6 ps lane, 68.8 ps top | signoff-grade-1 | met |
+| engine port budgets | 450, 500 and 900 ps | in the constraints, worst slack +66.1 ps from the fabric inputs | engine-grade-7 | met |
+| core skew across the hierarchy | 100 ps | 55.8 ps SS, 43.1 ps FF | signoff-grade-1 | met |
+| hold buffers | under 8% of each level's cell area | 7.87% lane, 11.69% top | signoff-grade-1 | lane met, top missed |
+| SLVT share | at most 28% a level | 1.0% lane, 0% top | signoff-grade-1 | met |
+| static drop per rail, SRAMs at 3.4 mW | 1% lane, 2% top | 0.66% lane, 1.43% VDD and 1.41% VSS top | signoff-grade-1 | met |
+| outlines | release 2.0's | lane abstract equal to release 2.0's, top 624.132 by 191.970 um | lane-abstract-check, signoff-grade-1 | met |
+| scan chains | at most 1,000 flops, every chain shifts | 44 chains of 732 to 844 flops through the top | signoff-grade-1 | met |
+| bench figures | 1995 and 995 a kcycle, latency at most 10 | 2000, 1000 and 996, 10 cycles | signoff-grade-1 | met |
+| hold buffers on the worst setup paths | none on a setup-critical end | lane: 2 on its worst end (+24.6 ps); top: none on its 20 worst | signoff-grade-1 | lane not met |
+| power on the workload, SS | reported beside release 2.0's 201.0 mW | 225.1 mW with the eight lanes, 218.4 mW dynamic and 6.7 mW leakage, against 201.0 mW (194.5 and 6.5) in release 2.0 | signoff-grade-1 | reported |
+
+The RTL needed no patch. The status read from the lanes, which missed by
+1.1 ps with its registers at the west end, met once the read data registers
+and the status multiplexer stood in the spine under lanes 1 and 5. The
+lane's budgets come from the top's measured time at each pin group (the
+constraints document, section 1.0 GHz grade).
+
+Open in the grade: the top's hold buffers take 11.69% of its cell area, over
+the limit of 8%. Setup repair at 1.0 ns made the slices' entry paths faster,
+and they took more delay cells. A flow that repaired hold to 5 ps in place of
+15 ps brought the share to 6.87% (engine-grade-8), but left one fabric input
+wire, driven by its port, at 111.1 ps, which the top's closing stage cannot
+mend. The lane's worst setup end, a counter register at +24.6 ps, carries two
+hold buffers after the gate where its configuration inputs meet, so the
+plan's rule that hold repair take no setup slack from a setup-critical end is
+not met there. On the final top the engine's time at the lanes' result and
+scan pins is over the lanes' budgets, by 21 to 59 ps, which the lanes' own
+slack covers in the flat timing. The top's worst data transition, 109.6 ps at
+SS, is a fabric input's wire from its port to its buffer, 0.4 ps under the
+limit, and no step of the flow can mend such a wire.
+
 Size
 ----
 
