@@ -814,7 +814,57 @@ the 1.0 GHz clocks, and the 900 MHz views with the 900 MHz clocks.
 The scan shift at 10 ns, the resets and the clock multiplexer are the same in
 both grades. ``make handoff-1ghz`` writes the grade's
 views, in one revision folder named ``1ghz``, into ``build/handoff_1ghz/``,
-with its own timing session script and summary.
+with its own timing session script and summary. In run handoff-grade-1 it
+wrote 23 files, and its timing from the handed-off files alone read within
+1.6 ps of the sign-off's setup slack in func mode at every corner.
+
+.. list-table:: Timing of the 1.0 GHz hand-off in func mode, run handoff-grade-1
+   :header-rows: 1
+
+   * - level
+     - corner
+     - setup WNS
+     - hold WNS
+     - sign-off setup
+     - sign-off hold
+   * - ``smj_lane``
+     - SS
+     - 22.7
+     - 24.5
+     - 24.3
+     - 23.2
+   * - ``smj_lane``
+     - TT
+     - 105.6
+     - 15.6
+     - 106.4
+     - 15.0
+   * - ``smj_lane``
+     - FF
+     - 147.8
+     - 10.0
+     - 148.7
+     - 8.6
+   * - ``smj_engine``
+     - SS
+     - 52.9
+     - 30.4
+     - 52.9
+     - 30.4
+   * - ``smj_engine``
+     - TT
+     - 183.5
+     - 21.9
+     - 183.5
+     - 21.9
+   * - ``smj_engine``
+     - FF
+     - 245.4
+     - 14.0
+     - 246.1
+     - 14.0
+
+Slack is in ps, against the sign-off of run signoff-grade-1.
 
 Open items
 ----------

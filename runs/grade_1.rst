@@ -95,8 +95,9 @@ setup paths. One of them, the worst, carries two::
     40.6     1        u_counters.g_counter[0].held[11]$_SDFFE_PP0P_/D hold6583
 
 The register's hold path comes from ``cfg_write_data[15]`` and its setup path
-from ``cfg_command``. Both meet in one AO332 gate ahead of the register, and
-hold repair put its two delay cells after that gate, where they delay both.
+from ``cfg_select[2]``. Both meet in one AO332 gate ahead of the register, and
+hold repair put its two delay cells after that gate, where they add 45 ps to
+the setup path at SS.
 The input's minimum budget of 0 ps asks for the whole delay inside the lane.
 The end keeps 24.6 ps of setup, so it meets, but the plan's rule that hold
 repair take no setup slack from a setup-critical end is not met there. A

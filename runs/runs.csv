@@ -64,3 +64,8 @@ engine-grade-5,f52975c,smj_engine_1ghz,"detailed route, transition step stopped"
 engine-grade-6,27259fe,smj_engine_1ghz,final,37.1,0,7.4,0,,,57418,grade_1.rst
 engine-grade-7,8abe96b,smj_engine_1ghz,closing stage,50.0,0,14.0,0,0,8019,57832,grade_1.rst
 engine-grade-8,5126317,smj_engine_1ghz,"final, closing stage failed",35.6,0,4.7,0,,7667,51007,grade_1.rst
+signoff-grade-1,d6c51cc,smj_lane_1ghz,"make signoff-1ghz --record, SIGNOFF PASS",24.3,0,8.6,0,0,2256,14566,signoff_grade_1.rst
+signoff-grade-1,d6c51cc,smj_engine_1ghz,"make signoff-1ghz --record, SIGNOFF PASS, own check hold buffers failed",52.9,0,14.0,0,0,8019,57832,signoff_grade_1.rst
+lane-release-3,5126317,smj_lane_1ghz,"signoff run --release, SIGNOFF PASS, 29 checks",24.3,0,8.6,0,0,2256,14566,release_3.rst
+ci-10,6c2df80,both,"CI on a clean clone, 23 min 50 s beside two top sign-offs",,,,,,,,ci.rst
+handoff-grade-1,d6c51cc,both,"make handoff-1ghz, 23 files, 1,025 s",,,,,,,,release_3.rst

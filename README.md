@@ -142,6 +142,8 @@ the grade's sign-off in a clean clone (run signoff-grade-1,
 the own checks at commit d6c51cc, whose lane inputs are the same. Its layouts
 are those of runs lane-grade-3 and engine-grade-7 (`runs/grade_1.rst`).
 
+![routed engine top of the 1.0 GHz grade](runs/pictures/engine_grade_7.png)
+
 | target | limit | measured | run | state |
 |---|---|---|---|---|
 | lane setup, SS, 1.0 ns | slack at least 0 | +24.3 ps | signoff-grade-1 | met |
