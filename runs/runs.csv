@@ -69,3 +69,4 @@ signoff-grade-1,d6c51cc,smj_engine_1ghz,"make signoff-1ghz --record, SIGNOFF PAS
 lane-release-3,5126317,smj_lane_1ghz,"signoff run --release, SIGNOFF PASS, 29 checks",24.3,0,8.6,0,0,2256,14566,release_3.rst
 ci-10,6c2df80,both,"CI on a clean clone, 23 min 50 s beside two top sign-offs",,,,,,,,ci.rst
 handoff-grade-1,d6c51cc,both,"make handoff-1ghz, 23 files, 1,025 s",,,,,,,,release_3.rst
+engine-release-3,2c1418c,smj_engine_1ghz,"signoff run --release, SIGNOFF PASS, 30 checks",52.9,0,14.0,0,0,8019,57832,release_3.rst

@@ -114,6 +114,14 @@ now come from OpenROAD's extraction as the sign-off's do. B0 is not released at
 either level. Release 1.1's outline, with every result bus in the spine,
 builds from its own commit, 09c2edf.
 
+Release 3.0 is the 1.0 GHz grade of both levels at commit 2c1418c, on the
+layouts of signoff-grade-1. `signoff run --release` gave SIGNOFF PASS for the
+lane (lane-release-3, 29 checks) and the engine top (engine-release-3,
+30 checks) (`runs/release_3.rst`). Its hand-off is that of run
+handoff-grade-1, whose top timing reads within 0.7 ps of the sign-off's in
+func mode at every corner. The grade's own check of the top's hold buffers
+fails, as the section 1.0 GHz grade below says.
+
 Open besides B0: the top's hold
 buffers take 7.26% of its cell area against the limit of 8%, after the fabric
 inputs' hold was repaired 25 ps early for timing across the hierarchy
