@@ -122,10 +122,9 @@ handoff-grade-1, whose top timing reads within 0.7 ps of the sign-off's in
 func mode at every corner. The grade's own check of the top's hold buffers
 fails, as the section 1.0 GHz grade below says.
 
-Open besides B0: the top's hold
-buffers take 7.26% of its cell area against the limit of 8%, after the fabric
-inputs' hold was repaired 25 ps early for timing across the hierarchy
-(`runs/fabric_hold_1.rst`). The flow does not check the moved wires' routes
+Open in release 2.0 besides B0: the top's hold buffers take 7.26% of its cell
+area against the limit of 8%, after the fabric inputs' hold was repaired 25 ps
+early for timing across the hierarchy (`runs/fabric_hold_1.rst`). The flow does not check the moved wires' routes
 after its last detailed route, and A0's worst data slew, 128.4 ps against
 150 ps, is a moved wire that the router wove across tracks, which B0's ECO lays
 again.
@@ -169,6 +168,7 @@ are those of runs lane-grade-3 and engine-grade-7 (`runs/grade_1.rst`).
 | outlines | release 2.0's | lane abstract equal to release 2.0's, top 624.132 by 191.970 um | lane-abstract-check, signoff-grade-1 | met |
 | scan chains | at most 1,000 flops, every chain shifts | 44 chains of 732 to 844 flops through the top | signoff-grade-1 | met |
 | bench figures | 1995 and 995 a kcycle, latency at most 10 | 2000, 1000 and 996, 10 cycles | signoff-grade-1 | met |
+| line and branch coverage, mutants | 90%, and 85% and 70% | 100% and 100% at both levels, mutants 100% lane and 96.7% top | signoff-grade-1 | met |
 | hold buffers on the worst setup paths | none on a setup-critical end | lane: 2 on its worst end (+24.6 ps); top: none on its 20 worst | signoff-grade-1 | lane not met |
 | power on the workload, SS | reported beside release 2.0's 201.0 mW | 225.1 mW with the eight lanes, 218.4 mW dynamic and 6.7 mW leakage, against 201.0 mW (194.5 and 6.5) in release 2.0 | signoff-grade-1 | reported |
 
