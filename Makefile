@@ -29,6 +29,10 @@ HANDOFF_DIR = build/handoff_1ghz
 SIGNOFF_LOGS = build/signoff_logs_1ghz
 # The B0 readiness check forecasts a B0 ECO, which the grade does not have.
 CHECKS_LEFT_OUT = b0-readiness-lane b0-readiness-engine
+# The grade's lane budgets come from its final top, which is checked to keep them.
+CHECKS_ADDED = lane-budgets
+ENGINE_HOLD_MARGIN = 5
+ENGINE_FABRIC_LEAD = 5
 # The top's last stage runs the B0 ECO's script under the grade's own constraints on the routed top. It mends the
 # last transitions and hold ends, and lays again the moved result wires that the router wove across tracks.
 ENGINE_B0_START = build/engine_1ghz

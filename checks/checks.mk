@@ -119,7 +119,35 @@ path-groups-engine:
 	  $(checks_engine_views) CHECK_PARASITICS="$(call checks_parasitics,smj_engine,SS,$(CHECKS_ENGINE_SPEF))" \
 	  CHECK_SDC=$(ENGINE_SDC) CHECK_REPORT=$(CHECKS_DIR)/engine/path_groups.txt)
 
-.PHONY: setup-path-hold-lane setup-path-hold-engine path-groups-engine
+# the engine's time at each lane pin group against the lane's budgets, maximum at SS and minimum at FF
+lane-budgets:
+	$(call run_check,lane_budgets,engine,$(CHECKS_STA),$(checks_flat) CHECK_SDC=$(ENGINE_SDC) \
+	  CHECK_LANE_NETLIST=$(CHECKS_LANE_NETLIST) CHECK_LANE_SDC=$(LANE_SDC) CHECK_REPORT=$(CHECKS_DIR)/engine/lane_budgets.txt)
+
+# The check is seen to fail on a copy of the lane's constraints that gives the results 500 ps outside and the stream
+# inputs a minimum of 200 ps.
+lane-budgets-cases:
+	@mkdir -p build/cases/lane_budgets
+	@sed -e 's/-max [0-9]* $$result_outputs/-max 500 $$result_outputs/' -e 's/-min [0-9]* $$stream_inputs/-min 200 $$stream_inputs/' \
+	  $(LANE_SDC) > build/cases/lane_budgets/lane.sdc
+	@grep -q -e '-max 500 $$result_outputs' build/cases/lane_budgets/lane.sdc && grep -q -e '-min 200 $$stream_inputs' build/cases/lane_budgets/lane.sdc \
+	  || { echo "lane_budgets case: FAIL, the faulty constraints were not written"; exit 1; }
+	@if $(MAKE) --no-print-directory lane-budgets LANE_SDC=build/cases/lane_budgets/lane.sdc CHECKS_DIR=build/cases/lane_budgets; then \
+	  echo "lane_budgets case: FAIL, the check passed"; exit 1; \
+	else echo "lane_budgets case: pass, the check failed"; fi
+
+# the top's hold buffers by kind of end and by cause at FF, a report for the run records
+# The repair margin and the fabric inputs' lead are the top flow's, in flow/engine_settings.tcl.
+ENGINE_HOLD_MARGIN ?= 15
+ENGINE_FABRIC_LEAD ?= 25
+hold-causes-engine:
+	$(call run_check,hold_causes,engine,$(CHECKS_OPENROAD),CHECK_TOP=smj_engine CHECK_NETLISTS=$(CHECKS_ENGINE_NETLIST) \
+	  CHECK_LAYOUT=$(CHECKS_ENGINE_LAYOUT) $(checks_engine_views) \
+	  CHECK_PARASITICS="$(call checks_parasitics,smj_engine,FF,$(CHECKS_ENGINE_SPEF))" CHECK_MODES="$(CHECKS_ENGINE_MODES)" \
+	  CHECK_HOLD_MARGIN=$(ENGINE_HOLD_MARGIN) CHECK_FABRIC_LEAD=$(ENGINE_FABRIC_LEAD) \
+	  CHECK_REPORT=$(CHECKS_DIR)/engine/hold_causes.txt)
+
+.PHONY: setup-path-hold-lane setup-path-hold-engine path-groups-engine hold-causes-engine lane-budgets lane-budgets-cases
 
 # the grade's lane abstract against release 2.0's: size, pins with the supply pins, and the M6 obstructions that keep
 # the top's tracks free
@@ -231,7 +259,7 @@ four-state: four-state-lane four-state-engine
 
 CHECKS_TARGETS = slvt-share-lane slvt-share-engine hold-buffers-lane hold-buffers-engine b0-readiness-lane \
   b0-readiness-engine clock-slew-lane clock-slew-engine flat-timing core-skew four-state-lane four-state-engine \
-  scan-shift-lane scan-shift-engine
+  scan-shift-lane scan-shift-engine $(CHECKS_ADDED)
 
 # Every check runs, and the target fails when any of them fails.
 own-checks:

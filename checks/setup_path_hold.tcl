@@ -24,7 +24,11 @@ foreach path [find_timing_paths -path_delay max -group_path_count $path_count -e
   set slack [get_property $path slack]
   set buffers {}
   foreach point [get_property $path points] {
-    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set cell [get_cells -quiet -of_objects $pin]
     if {[llength $cell] > 0 && [regexp {^hold[0-9]+$} [get_full_name $cell]]} {
       lappend buffers [get_full_name $cell]
     }
