@@ -28,7 +28,7 @@ LANE_HOLD_OPTIONS = -hold_missed_only
 # $(1) is the script under flow/, $(2) the log's name.
 define lane_layout
 	@mkdir -p $(LANE_DIR)/logs $(LANE_DIR)/reports
-	LANE_BUILD_DIR=$(LANE_DIR) LANE_SDC=$(LANE_SDC) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) \
+	LANE_BUILD_DIR=$(LANE_DIR) LANE_SDC=$(LANE_SDC) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) LANE_GRADE=$(GRADE) \
 	  LANE_PLACEMENT_OPTIONS="$(LANE_PLACEMENT_OPTIONS)" LANE_REPAIR_OPTIONS="$(LANE_REPAIR_OPTIONS)" \
 	  LANE_CLOCK_TREE_OPTIONS="$(LANE_CLOCK_TREE_OPTIONS)" LANE_HOLD_OPTIONS="$(LANE_HOLD_OPTIONS)" \
 	  laypnr -threads $(LANE_THREADS) -no_init -exit flow/$(1).tcl > $(LANE_DIR)/logs/$(2).log 2>&1 \
