@@ -28,42 +28,43 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# The budgets are the engine's measured time at each pin group at 1.0 ns with margin, as the constraints document derives
-# them in section 1.0 GHz grade.
+# The budgets are the engine's measured time at each pin group on the grade's final top with margin, as the constraints
+# document derives them in section 1.0 GHz grade. A negative minimum output budget is the time that the engine's
+# capturing registers need the lane's output held after the lane's mean clock arrival.
 
 # input streams
 set outside [at_mean_arrival core_clk]
 set stream_inputs [get_ports {outer_tdata outer_tvalid outer_tlast outer_tuser inner_tdata inner_tvalid inner_tlast inner_tuser}]
-set_input_delay {*}$outside -max 390 $stream_inputs
+set_input_delay {*}$outside -max 360 $stream_inputs
 set_input_delay {*}$outside -min 0 $stream_inputs
 set stream_outputs [get_ports {outer_tready inner_tready}]
-set_output_delay {*}$outside -max 290 $stream_outputs
-set_output_delay {*}$outside -min 0 $stream_outputs
+set_output_delay {*}$outside -max 390 $stream_outputs
+set_output_delay {*}$outside -min -30 $stream_outputs
 
 # reset
-set_input_delay {*}$outside -max 240 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 230 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # result stream
 set result_inputs [get_ports res_tready]
-set_input_delay {*}$outside -max 480 $result_inputs
-set_input_delay {*}$outside -min 0 $result_inputs
+set_input_delay {*}$outside -max 410 $result_inputs
+set_input_delay {*}$outside -min 10 $result_inputs
 set result_outputs [get_ports {res_tdata res_tvalid res_tlast res_tuser}]
 set_output_delay {*}$outside -max 550 $result_outputs
-set_output_delay {*}$outside -min 0 $result_outputs
+set_output_delay {*}$outside -min -40 $result_outputs
 
 # configuration and status
 set config_inputs [get_ports {cfg_join_type cfg_command cfg_select cfg_write cfg_write_data}]
 set_input_delay {*}$outside -max 650 $config_inputs
-set_input_delay {*}$outside -min 0 $config_inputs
+set_input_delay {*}$outside -min 60 $config_inputs
 set status_outputs [get_ports {stat_data stat_busy stat_overflow}]
 set_output_delay {*}$outside -max 720 $status_outputs
-set_output_delay {*}$outside -min 0 $status_outputs
+set_output_delay {*}$outside -min -30 $status_outputs
 
 # scan and test
 set test_inputs [get_ports {scan_in scan_en test_mode}]
-set_input_delay {*}$outside -max 610 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -max 620 $test_inputs
+set_input_delay {*}$outside -min 40 $test_inputs
 set test_outputs [get_ports scan_out]
-set_output_delay {*}$outside -max 630 $test_outputs
-set_output_delay {*}$outside -min 0 $test_outputs
+set_output_delay {*}$outside -max 660 $test_outputs
+set_output_delay {*}$outside -min 50 $test_outputs

@@ -23,60 +23,60 @@ model = ["tb/fakeram_256x64.sv"]
 [[timing.port]]
 name = "outer_*"
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.290]
+input_ns = [0.0, 0.360]
+output_ns = [-0.030, 0.390]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "inner_*"
 modes = ["func"]
-input_ns = [0.0, 0.390]
-output_ns = [0.0, 0.290]
+input_ns = [0.0, 0.360]
+output_ns = [-0.030, 0.390]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.240]
+input_ns = [0.020, 0.230]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "res_*"
 modes = ["func"]
-input_ns = [0.0, 0.480]
-output_ns = [0.0, 0.550]
+input_ns = [0.010, 0.410]
+output_ns = [-0.040, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
+input_ns = [0.060, 0.650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "stat_*"
 modes = ["func"]
-output_ns = [0.0, 0.720]
+output_ns = [-0.030, 0.720]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.610]
-output_ns = [0.0, 0.630]
+input_ns = [0.040, 0.620]
+output_ns = [0.050, 0.660]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.610]
+input_ns = [0.040, 0.620]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
