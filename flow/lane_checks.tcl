@@ -68,3 +68,27 @@ proc check_supplies {} {
     }
   }
 }
+
+# Sign-off wants a buffer, a delay cell or an inverter between each port and the logic, where repair left none.
+proc buffer_bare_ports {} {
+  set block [ord::get_db_block]
+  set port_buffers 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $::clock_port || $net eq "NULL"} {
+      continue
+    }
+    set masters [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}]
+    if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV|HB)}]] == 0} {
+      continue
+    }
+    set port [get_ports [$bterm getName]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      insert_buffer -buffer_cell $::port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_buffer
+    } else {
+      insert_buffer -buffer_cell $::port_buffer -load_pins $port -buffer_name port_buffer -net_name port_buffer
+    }
+    incr port_buffers
+  }
+  return $port_buffers
+}

@@ -22,27 +22,21 @@ estimate_parasitics -placement
 repair_design {*}$repair_design_options
 
 # port buffers
-# Sign-off wants a buffer or an inverter between each port and the logic, where repair left none.
-set block [ord::get_db_block]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq $clock_port || $net eq "NULL"} {
-    continue
+puts "Port buffers: [buffer_bare_ports] ports buffered"
+# In the grade the buffer at each port is kept, which sign-off wants. Later repair took out or rebuilt into logic those
+# of 26 ports (lane-grade-5).
+if {$grade eq "1ghz"} {
+  foreach port [get_ports -filter "direction != inout"] {
+    if {[get_full_name $port] eq $clock_port} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+      if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set_dont_touch [get_cells -of_objects $pin]
+      }
+    }
   }
-  set masters [lmap term [$net getITerms] {[[$term getInst] getMaster] getName}]
-  if {[llength [lsearch -all -inline -not -regexp $masters {^(BUF|INV)}]] == 0} {
-    continue
-  }
-  set port [get_ports [$bterm getName]]
-  if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -buffer_name port_buffer -net_name port_buffer
-  } else {
-    insert_buffer -buffer_cell $port_buffer -load_pins $port -buffer_name port_buffer -net_name port_buffer
-  }
-  incr port_buffers
 }
-puts "Port buffers: $port_buffers ports buffered"
 global_connect
 detailed_placement
 

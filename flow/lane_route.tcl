@@ -34,6 +34,67 @@ estimate_parasitics -global_routing
 report_lane_timing "Repaired global route"
 puts "Repaired global route: $hold_buffers hold buffers"
 
+# shift mode's input budgets
+# The grade's func mode gives the inputs minimum budgets of up to 60 ps, but its shift mode, whose constraints it
+# shares with B0, gives them none, and sign-off missed hold in shift mode by up to 27 ps from cfg_write_data into the
+# counters' registers (lane-grade-5). Hold is repaired once more with every input's minimum budget at 0 ps. An input
+# whose loads all miss, and whose setup paths have room, gets one delay cell after its port buffer, ahead of the gates
+# where the setup paths from other inputs, such as cfg_select, join it. Hold repair takes the rest.
+if {$grade eq "1ghz"} {
+  global_route -start_incremental
+  set inputs {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] ne $clock_port} {
+      lappend inputs $port
+    }
+  }
+  set_input_delay -min 0 {*}[at_mean_arrival core_clk] $inputs
+  estimate_parasitics -global_routing
+  set delayed 0
+  foreach port $inputs {
+    set buffer [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]]
+    if {[llength $buffer] != 1 || ![string match port_buffer* [get_full_name $buffer]]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    set missed 1
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set paths [find_timing_paths -path_delay min -through $load -scenes ff]
+      if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] >= $hold_margin} {
+        set missed 0
+      }
+    }
+    set late [find_timing_paths -path_delay max -through [get_pins -of_objects $buffer -filter "direction == output"] -scenes ss]
+    if {$missed && [llength $late] > 0 && [get_property [lindex $late 0] slack] >= $input_delay_setup_room} {
+      set x 0.0
+      set y 0.0
+      set loads [get_pins -of_objects $net -filter "direction == input"]
+      foreach load $loads {
+        lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]] getLocation] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set dbu [[ord::get_db_block] getDefUnits]
+      insert_buffer -buffer_cell $input_delay_cell -load_pins $loads -buffer_name hold -net_name hold \
+        -location [list [expr {$x / [llength $loads] / $dbu}] [expr {$y / [llength $loads] / $dbu}]]
+      incr delayed
+    }
+  }
+  estimate_parasitics -global_routing
+  set added [repair_hold]
+  puts "Shift-mode budgets: [buffer_bare_ports] ports buffered again"
+  # A delay cell drives up to six gates, some at over 110 ps.
+  set_max_transition $repair_max_transition [current_design]
+  estimate_parasitics -global_routing
+  repair_design {*}$repair_design_options
+  detailed_placement
+  global_route -end_incremental
+  read_level_constraints
+  estimate_parasitics -global_routing
+  report_lane_timing "Shift-mode budgets"
+  puts "Shift-mode budgets: $delayed inputs delayed, $added hold buffers"
+}
+
 # detailed route
 set drc_report $reports/route_drc.rpt
 puts "Detailed route: [route_in_detail] violations"

@@ -17,6 +17,8 @@ foreach flavour {LVT SLVT} {
 lappend slow_libs $lib_dir/fakeram_256x64.lib
 
 set top smj_lane
+# empty for release 2.0, 1ghz for the 1.0 GHz grade
+set grade [expr {[info exists ::env(LANE_GRADE)] ? $::env(LANE_GRADE) : ""}]
 set site asap7sc7p5t
 set thread_count 8
 set row_height 0.27
@@ -121,6 +123,9 @@ set sram_clock_pin clk
 # Repair aims at the B0 revision's transition and hold margin. The SDC keeps its own limit of 150 ps.
 set repair_max_transition 110
 set hold_margin 10
+# delay cell for an input whose loads all miss hold, and the setup slack that its paths must keep for it
+set input_delay_cell HB4xp67_ASAP7_75t_L
+set input_delay_setup_room 80
 set hold_repair_options [expr {[info exists ::env(LANE_HOLD_OPTIONS)] ? $::env(LANE_HOLD_OPTIONS) : ""}]
 # test inputs that both modes hold by case analysis
 set case_ports {scan_en test_mode}
