@@ -313,8 +313,43 @@ proc first_fast_enough {instance cells target limit} {
   return ""
 }
 
+# The loads of a net farther from its driver than half its farthest load get a port buffer halfway to them.
+# Returns the buffer, or nothing for a net without loads.
+proc buffer_far_loads {net} {
+  set block [ord::get_db_block]
+  set driver [$block findITerm [get_full_name [get_pins -of_objects $net -filter "direction == output"]]]
+  lassign [$driver getAvgXY] - x0 y0
+  set loads {}
+  set farthest 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[$block findITerm [get_full_name $pin]] getAvgXY] - x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    lappend loads [list $pin $x $y $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set far {}
+  set far_x 0.0
+  set far_y 0.0
+  foreach load $loads {
+    lassign $load pin x y distance
+    if {$distance > $farthest / 2} {
+      lappend far $pin
+      set far_x [expr {$far_x + $x}]
+      set far_y [expr {$far_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    return ""
+  }
+  set dbu [$block getDefUnits]
+  set x [expr {($x0 + $far_x / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($y0 + $far_y / [llength $far]) / 2.0 / $dbu}]
+  return [insert_buffer -buffer_cell $::port_buffer -load_pins $far -location [list $x $y] \
+    -buffer_name transition_buffer -net_name transition_buffer]
+}
+
 # Each slow net takes a stronger driver of the same function, or else a buffer after its driver, the smallest from
-# the port buffer up that serves. A net of the clock network, or one driven by a port, a macro or a dont_touch cell,
+# the port buffer up that serves, or else a buffer halfway to its far loads. A net of the clock network, or one driven by a port, a macro or a dont_touch cell,
 # is left open. Returns the counts of resized drivers, new buffers and open nets.
 proc mend_transitions {target limit} {
   set nets [dict create]
@@ -350,8 +385,19 @@ proc mend_transitions {target limit} {
       -net_name transition_buffer]
     if {[first_fast_enough $buffer $buffers $target $limit] ne ""} {
       incr buffered
+      continue
+    }
+    set driver_name [get_full_name $driver]
+    remove_buffers [get_cells [get_full_name $buffer]]
+    # A long wire is cut halfway to its far loads, where a buffer after the driver left a load 116 um east and 65 um
+    # north of it at 114.5 ps (engine-grade-17). Taking the buffer out again may have left the net under another name.
+    set buffer [buffer_far_loads [get_nets -of_objects [get_pins $driver_name]]]
+    if {$buffer ne "" && [first_fast_enough $buffer $buffers $target $limit] ne ""} {
+      incr buffered
     } else {
-      remove_buffers [get_cells [get_full_name $buffer]]
+      if {$buffer ne ""} {
+        remove_buffers [get_cells [get_full_name $buffer]]
+      }
       lappend open $name
     }
   }
