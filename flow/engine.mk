@@ -27,6 +27,7 @@ $(ENGINE_DIR)/%: export ENGINE_RTL_FILES = $(ENGINE_RTL)
 $(ENGINE_DIR)/%: export LANE_LEF = $(LANE_VIEW_DIR)/smj_lane.lef
 $(ENGINE_DIR)/%: export LANE_LIB_SLOW = $(LANE_VIEW_DIR)/smj_lane_SS.lib
 $(ENGINE_DIR)/%: export LANE_LIB_FAST = $(LANE_VIEW_DIR)/smj_lane_FF.lib
+$(ENGINE_DIR)/%: export LANE_VIEW_CONSTRAINTS = $(LANE_VIEW_DIR)/smj_lane.sdc
 $(LANE_VIEW_DIR)/%: export LANE_VIEW_DIR := $(LANE_VIEW_DIR)
 $(LANE_VIEW_DIR)/%: export LANE_VIEW_DB = $(LANE_VIEW_SOURCE)
 $(LANE_VIEW_DIR)/%: export LANE_VIEW_SDC = $(LANE_VIEW_DIR)/smj_lane.sdc

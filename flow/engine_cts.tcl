@@ -138,12 +138,56 @@ proc move_clock_buffers {} {
   return $moved
 }
 
+# In the grade each load of cfg_clk's tree that lies more than clock_net_reach from its driver gets a clock buffer
+# halfway to it. The tree builder drove cfg_clk's branch from the west end to the read data registers in the spine over
+# 236 um from one buffer, and the far buffer's input read 87.5 ps at SS against 80 (engine-grade-14). The core clock's
+# tree is left as built, since repeaters on its trunk made four lanes up to 45 ps late (engine-grade-16).
+proc split_long_clock_nets {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set reach [expr {round($::clock_net_reach * $dbu)}]
+  set drivers [list [$block findInst [lindex [split $::cfg_clock_pin /] 0]]]
+  set far {}
+  for {set k 0} {$k < [llength $drivers]} {incr k} {
+    set inst [lindex $drivers $k]
+    lassign [$inst getLocation] x0 y0
+    foreach term [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set load [$term getInst]
+      if {[string match clkbuf_* [$load getName]]} {
+        lappend drivers $load
+      }
+      lassign [$load getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend far [list "[string map {\\ {}} [$load getName]]/[[$term getMTerm] getName]" \
+          [expr {($x0 + $x) / 2.0 / $dbu}] [expr {($y0 + $y) / 2.0 / $dbu}]]
+      }
+    }
+  }
+  foreach load $far {
+    lassign $load pin x y
+    insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name clock_repeater -net_name clock_repeater
+  }
+  puts "Clock nets: [llength $far] loads of cfg_clk's tree far from their drivers given a repeater halfway"
+}
+
 # Port budgets follow the tree once the constraints are read again, on estimates of the tree's wires.
 proc build_clock_tree {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match lane_clock_delay* [$inst getName]] || [string match clock_repeater* [$inst getName]]} {
+      remove_buffers [get_cells [$inst getName]]
+    }
+  }
   set_max_transition -clock_path $::clock_max_transition [all_clocks]
   clock_tree_synthesis -root_buf $::clock_buffer -buf_list $::clock_buffer -sink_clustering_size $::clock_sink_cluster \
     -distance_between_buffers $::clock_buffer_distance {*}$::clock_tree_options
   place_clock_buffers
+  if {$::grade eq "1ghz"} {
+    split_long_clock_nets
+  }
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm GCLK] getNet]
@@ -159,6 +203,10 @@ proc build_clock_tree {} {
   read_constraints $::env(ENGINE_SDC)
   set_propagated_clock [all_clocks]
   balance_cfg_clock -placement
+  if {$::grade eq "1ghz"} {
+    balance_lane_clocks -placement
+    assume_lane_budgets
+  }
   legalize
 }
 

@@ -146,9 +146,15 @@ set spine_top [expr {$spine_top - $halo}]
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 
 # Each lane's stream slices lie in the spine beside the lane's input pins.
+# In the grade the spine's rows nearest the lane are left out of the region for the fabric ports' buffers below. Inside it,
+# cells of no group beside the buffers could only be legalized outside the region, and two were moved 64 and 131 um
+# along their row, where their wires reached 356 ps (engine-grade-10).
+set port_buffer_rows [expr {$grade eq "1ghz" ? 2 : 0}]
+set row_pitch [expr {round($row_height * $dbu)}]
 for {set k 0} {$k < 8} {incr k} {
   lassign [pin_span u_lane_$k {outer_* inner_*}] x0 x1
-  lassign [expr {$k < 4 ? [list $spine_middle $spine_top] : [list $spine_bottom $spine_middle]}] y0 y1
+  lassign [expr {$k < 4 ? [list $spine_middle [expr {$spine_top - $port_buffer_rows * $row_pitch}]]
+    : [list [expr {$spine_bottom + $port_buffer_rows * $row_pitch}] $spine_middle]}] y0 y1
   make_region stream_$k $x0 $y0 $x1 $y1
 }
 
@@ -187,6 +193,7 @@ set_dont_touch [get_nets -of_objects [get_ports {outer_t* inner_t*} -filter "dir
 # The moved result wires get their repeaters before placement, so that the placer sees where they come down to the
 # transit slices, and their steering holds for the routes that placement looks at.
 place_bus_repeaters
+
 steer_buses
 
 # pin corners
@@ -213,6 +220,53 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 foreach corner $corners {
   odb::dbBlockage_destroy $corner
 }
+
+# fabric port buffers
+# In the grade each fabric port's buffer is placed once the cells have their places, on the free site nearest its pin in
+# the spine's rows by its lane's edge, and fixed, and the slices' cells are then legalized around it. Buffered in the
+# clock-tree stage, legalization put some up to 26 um into the spine, where the wire from the port reached 109.6 ps
+# (engine-grade-7) and 111.1 ps (engine-grade-8). Placed before global placement, they left the output slice of result
+# port 1 spread over the spine and missed setup by 261 ps after placement (engine-grade-9).
+if {$grade eq "1ghz"} {
+  set fabric_inputs [get_nets -of_objects [get_ports {outer_t* inner_t*} -filter "direction == input"]]
+  unset_dont_touch $fabric_inputs
+  set fabric_buffers 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^(outer|inner)_t} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$bterm getFirstPinLocation] - x y
+    set lane ""
+    foreach name [expr {$y > [$core yMax] ? [lrange $lane_names 0 3] : [lrange $lane_names 4 7]}] {
+      lassign [lane_box $name] x0 - x1 -
+      if {$x >= $x0 && $x <= $x1} {
+        set lane $name
+      }
+    }
+    if {$lane eq ""} {
+      fail "[$bterm getName] lies over no lane"
+    }
+    set port [get_ports [$bterm getName]]
+    set cell [expr {[$bterm getIoType] eq "INPUT" ? $port_buffer : $fabric_output_buffer}]
+    lassign [free_site [spine_rows $lane] $x [[[ord::get_db] findMaster $cell] getWidth]] left row_y orient
+    set location [list [expr {$left / double($dbu)}] [expr {$row_y / double($dbu)}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects $port] -location $location \
+        -buffer_name port_buffer -net_name port_buffer]
+    } else {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $port -location $location \
+        -buffer_name port_buffer -net_name port_buffer]
+    }
+    set inst [$block findInst [get_full_name $buffer]]
+    $inst setOrient $orient
+    $inst setLocation $left $row_y
+    $inst setPlacementStatus FIRM
+    incr fabric_buffers
+  }
+  set_dont_touch [get_nets -of_objects [get_ports {outer_t* inner_t*}]]
+  puts "Fabric port buffers: $fabric_buffers placed by the lanes' edges"
+}
+
 estimate_parasitics -placement
 repair_design {*}$repair_design_options -max_wire_length $repair_wire_length
 

@@ -8,6 +8,9 @@ pad_cells
 set ::clock_tree_built 1
 read_constraints $::env(ENGINE_SDC)
 set_propagated_clock [all_clocks]
+if {$grade eq "1ghz"} {
+  assume_lane_budgets
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 

@@ -153,6 +153,8 @@ set clock_sink_cluster 24
 set clock_buffer_distance 60
 # The tree aims at the SDC's 80 ps unless told, which left 77 ps at SS on clock pins that sign-off holds to 60 ps at TT.
 set clock_max_transition 60
+# the longest reach from a tree buffer to its farthest loads, in the grade
+set clock_net_reach 120
 set clock_gate ICGx4_ASAP7_75t_L
 set clock_ports {clk cfg_clk}
 set cfg_clock_pin u_cfg_clock_mux.u_select/B2
@@ -176,6 +178,13 @@ set hold_margin 15
 # repair on extracted wires take the inputs' earliest arrival this much before the top's own reference. In every hold
 # repair the margin took 8.3% of the cell area in hold buffers (engine-lead-1).
 set fabric_hold_lead 25
+# In the grade the lanes' registers are clocked at the top's own mean (balance_lane_clocks), and the flat mean then lies
+# within a few ps of the top's. Its repair margin covers what sign-off adds to the flow's hold, which on the same layout
+# and extraction was nothing (engine-grade-7), and the lead what the flat mean may still lie ahead of the top's.
+if {$grade eq "1ghz"} {
+  set hold_margin 5
+  set fabric_hold_lead 5
+}
 set hold_repair_options [expr {[info exists ::env(ENGINE_HOLD_OPTIONS)] ? $::env(ENGINE_HOLD_OPTIONS) : ""}]
 # The kit's hold buffers are barred with the other thin cells, but they give the most delay for their area.
 set hold_buffer_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -229,6 +238,7 @@ proc legalize {} {
     }
   }
   set joined 0
+  set pulled 0
   foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [$inst getPlacementStatus] in {FIRM LOCKED COVER}
         || [[$inst getMaster] getType] ne "CORE"} {
@@ -237,17 +247,72 @@ proc legalize {} {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    foreach region $regions {
-      lassign $region x0 y0 x1 y1 group
-      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-        $group addInst $inst
-        incr joined
-        break
+    set group [region_group $regions $x $y]
+    # Repair places and legalizes its own cells, and the detailed placer keeps a cell of no group out of the regions,
+    # so a buffer that repair put amid a region's cells went to the region's edge, up to 68 um along its row. Paths
+    # through the spine then ran back and forth between the merge region's edges (engine-grade-11). In the grade such a
+    # cell takes the middle of the pins that it connects to, and joins the region that it then stands in.
+    if {$group eq "" && $::grade eq "1ghz"} {
+      lassign [pins_middle $inst] middle_x middle_y
+      if {$middle_x ne ""} {
+        set group [region_group $regions $middle_x $middle_y]
+        if {$group ne ""} {
+          $inst setLocation [expr {round($middle_x - [$box dx] / 2)}] [expr {round($middle_y - [$box dy] / 2)}]
+          incr pulled
+        }
       }
+    }
+    if {$group ne ""} {
+      $group addInst $inst
+      incr joined
     }
   }
   detailed_placement
-  puts "Legalized: $joined new cells joined their regions"
+  puts "Legalized: $joined new cells joined their regions, $pulled of them moved to the middle of their pins"
+}
+
+proc region_group {regions x y} {
+  foreach region $regions {
+    lassign $region x0 y0 x1 y1 group
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $group
+    }
+  }
+  return ""
+}
+
+# middle of the other pins on a cell's signal nets, or nothing for a cell on a clock net
+proc pins_middle {inst} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        return {}
+      }
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      lassign [$other getAvgXY] found pin_x pin_y
+      if {!$found} {
+        set box [[$other getInst] getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
 proc pad_cells {} {
