@@ -342,83 +342,110 @@ The setup uncertainty, derates, drivers and loads are release 2.0's. The
 engine's port budgets keep their share of the period.
 
 The lane's budgets do not scale with the period, since the wire, skew and
-clock-to-output time behind them stay as they are. They come from the top's
-measured time at each lane pin group at 1.0 ns. ``flow/lane_budgets.tcl``
-times the routed top and lane flat at SS under the grade's engine constraints
-and gives, for the worst pin of each group over the eight lanes, an input's
-late arrival after the lane's mean clock arrival, or for an output the time
-from its required arrival back to the lane's mean clock edge one period on,
-less the setup uncertainty of 33 ps. It was run on two trial tops built on
-lane views with first budgets. Run engine-grade-1 had the read data registers
-at the west end, and run engine-grade-3 had them in the spine under lanes 1
-and 5, as the grade's top now has them. Each budget is the larger measured
-time rounded up to 10 ps, plus 30 ps. The status outputs take engine-grade-3
-alone, since only its read registers stand where the grade's do.
+clock-to-output time behind them stay as they are. They come from the engine's
+measured time at each lane pin group. ``make lane-budgets-1ghz`` times the
+routed top and lanes flat, and gives for the worst pin of each group over the
+eight lanes:
+
+* at SS, an input's late arrival after the lane's mean late clock arrival, or
+  for an output the time from its required arrival back to the lane's mean
+  clock edge one period on, less the setup uncertainty of 33 ps;
+* at FF, an input's early arrival after the lane's mean early clock arrival,
+  or for an output the outside delay that would give the lane's own hold
+  check at the pin the hold slack that the flat timing finds through it.
+
+Each maximum budget is the engine's time at SS on the trial top engine-grade-12
+rounded up to 10 ps, plus 30 ps. Each minimum budget is its time at FF less
+10 ps, rounded down to 10 ps. A negative minimum on an output is the time for
+which the engine's registers need the lane's output held after the lane's
+clock. The status outputs keep -30 ps, the least that the lane holds them
+without delay cells that its setup budget has no room for, where the trial top
+measured -51.0 ps beside the read data registers. The configuration inputs'
+60 ps take the hold delay into the counters off the setup paths from
+``cfg_select``.
 
 .. list-table:: Lane, 1.0 GHz grade, func mode
    :header-rows: 1
 
    * - port group
-     - engine's time, engine-grade-1
-     - engine's time, engine-grade-3
-     - budget outside
-     - budget inside
+     - engine-grade-12, maximum
+     - engine-grade-12, minimum
+     - budget, maximum
+     - budget, minimum
+     - final top, maximum
+     - final top, minimum
    * - ``outer_*`` and ``inner_*`` inputs
-     - 351.9
-     - 275.5
-     - 390
-     - 610
+     - 322.3
+     - 19.2
+     - 360
+     - 0
+     - 315.2
+     - 21.2
    * - ``outer_tready``, ``inner_tready``
-     - 256.8
-     - 239.8
-     - 290
-     - 710
-   * - ``rst_n``
-     - 200.3
-     - 195.7
-     - 240
-     - 760
-   * - ``res_tready``
-     - 445.6
-     - 426.3
-     - 480
-     - 520
-   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``
-     - 518.6
-     - 508.9
-     - 550
-     - 450
-   * - ``cfg_*``
-     - 613.8
-     - 610.1
-     - 650
-     - 350
-   * - ``stat_*``
-     - 819.4
-     - 681.5
-     - 720
-     - 280
-   * - ``scan_in``, ``scan_en``, ``test_mode``
-     - 575.6
-     - 573.1
-     - 610
+     - 358.9
+     - -10.2
      - 390
+     - -30
+     - 272.4
+     - -11.0
+   * - ``rst_n``
+     - 197.0
+     - 38.4
+     - 230
+     - 20
+     - 128.2
+     - 20.8
+   * - ``res_tready``
+     - 372.5
+     - 29.3
+     - 410
+     - 10
+     - 323.2
+     - 45.2
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``
+     - 518.3
+     - -23.0
+     - 550
+     - -40
+     - 512.6
+     - -23.1
+   * - ``cfg_*``
+     - 617.1
+     - 70.6
+     - 650
+     - 60
+     - 590.0
+     - 62.1
+   * - ``stat_*``
+     - 688.7
+     - -51.0
+     - 720
+     - -30
+     - 650.1
+     - -18.4
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - 585.4
+     - 55.8
+     - 620
+     - 40
+     - 501.6
+     - 62.5
    * - ``scan_out``
-     - 594.2
-     - 585.6
-     - 630
-     - 370
+     - 626.5
+     - 61.0
+     - 660
+     - 50
+     - 558.8
+     - 103.1
 
-The sign-off configurations ``signoff/smj_lane_1ghz.toml`` and
-``signoff/smj_engine_1ghz.toml`` read these files and give the same budgets.
-
-The top's flow times the lanes by their views, not by these budgets, so the
-top may spend more than a budget where the lane spends less. On the grade's
-final top (run engine-grade-7) the engine's time is within the budget at
-every group but three: the results take 571.1 ps against 550, the scan inputs
-656.1 against 610 and the scan outputs 689.4 against 630. The lane's own
-slack at those pins covers them, which the flat timing across the hierarchy
-judges.
+The top's repair times each lane pin at these budgets rather than by the
+lane's own timing, so that the top keeps them on any layout. The check fails
+where the engine's time at some pin of a group passes a budget, and it is seen
+to fail on a copy of the lane's constraints with the results' maximum at
+500 ps and the stream inputs' minimum at 200 ps (``make
+lane-budgets-cases-1ghz``). On the final top (run engine-grade-18) every group
+is within both budgets. The lane's shift mode keeps B0's budgets, which have
+minimums of 0 ps, and its flow repairs hold in that mode as well.
 
 Checks
 ------

@@ -228,8 +228,14 @@ grade.
      - At both levels hold repair takes no setup slack from an end that is
        setup-critical at 1.0 ns.
      - the hold buffers on each level's 20 worst setup paths, counted by
-       ``make setup-path-hold-lane`` and ``-engine`` in the record of the
-       grade's runs, where the lane's worst end still carries two
+       ``make setup-path-hold-lane`` and ``-engine``: in release 3.0 the
+       lane's worst end still carried two; in release 3.1, with the lane's
+       configuration inputs at a minimum budget of 60 ps, none of the lane's
+       20 worst paths carries one (the worst +38.5 ps). The top's worst,
+       ``res1_tready`` into the output slice's clock gate at +54.9 ps, carries
+       one, and its paths into the lanes' configuration inputs, which it now
+       delays to that budget, up to four at +74.3 ps; no path of either level
+       under 33 ps carries one (run grade-2)
    * - G4
      - minor
      - Only paths in ``core_clk`` lose about 111 ps. A ``cfg_clk`` path loses

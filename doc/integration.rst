@@ -811,6 +811,14 @@ the 1.0 GHz clocks, and the 900 MHz views with the 900 MHz clocks.
      - 150 ps A0, 110 ps B0
      - 110 ps
 
+From release 3.1 the grade's lane has a minimum budget at every pin group as
+well as a maximum, and the top keeps both, as the constraints document lists
+them in its section 1.0 GHz grade. The handed-off lane constraints carry them.
+A chip that places the lanes under a top of its own keeps the lanes' inputs at
+or after their minimum budgets and takes the lanes' outputs as early as theirs
+allow; the configuration inputs' 60 ps minimum in particular is delay that the
+lane no longer holds for itself in func mode.
+
 The scan shift at 10 ns, the resets and the clock multiplexer are the same in
 both grades. ``make handoff-1ghz`` writes the grade's
 views, in one revision folder named ``1ghz``, into ``build/handoff_1ghz/``,

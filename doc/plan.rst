@@ -939,9 +939,9 @@ as release 2.0's.
 
 Shift mode takes B0's constraints. The engine's port budgets keep their share
 of the period, 450 ps for the fabric streams, 500 ps for the result ports and
-0.9 ns for AXI4-Lite. The lane's budgets come from the top's measured time at
-each lane pin group at 1.0 ns, as the constraints document derives them in
-its section 1.0 GHz grade.
+0.9 ns for AXI4-Lite. The lane's budgets, maximum and minimum, come from the
+top's measured time at each lane pin group at 1.0 ns, as the constraints
+document derives them in its section 1.0 GHz grade, and the top keeps them.
 
 The same flow builds the grade in folders of its own (``GRADE=1ghz``, or a
 target name ending in ``-1ghz``). The grade differs from release 2.0 in these
@@ -962,15 +962,54 @@ steps.
      - 52%, reaching west to the stream slices of lanes 3 and 7
    * - fabric ports' buffers
      - placed by the lanes' edges, then free
-     - fixed by the lanes' edges, the ready outputs' wires over the lanes
-       left alone and driven by a ``BUFx16f_ASAP7_75t_L``
+     - placed after global placement on free sites of the two spine rows by
+       each lane, which the stream regions leave out, and fixed; the ready
+       outputs' wires over the lanes left alone and driven by a
+       ``BUFx16f_ASAP7_75t_L``
+   * - lanes' clocks
+     - as the tree builder leaves them
+     - buffers at each lane's clock pin until its registers meet the top's
+       mean at FF
+   * - top's hold repair margin, fabric inputs' lead
+     - 15 ps, 25 ps
+     - 5 ps, 5 ps
+   * - lanes in the top's repair
+     - timed by their views
+     - timed at the lane's budgets
+   * - cells that repair legalizes at a region's edge
+     - left there
+     - moved to the middle of their pins, joining the region
+   * - cfg_clk's tree
+     - as built
+     - a repeater halfway to any load over 120 um from its driver
    * - last stage of the top
      - the final reports
      - the B0 ECO's script under the grade's constraints, which mends the last
        transitions and hold ends and lays again woven moved wires
+   * - lane's ports
+     - a buffer where placement left none
+     - that buffer kept through repair
+   * - lane's hold in shift mode
+     - covered by func mode's minimum budgets of 0 ps
+     - repaired with every input at 0 ps, a delay cell ahead of the gates
+       where all of an input's loads miss
    * - fillers in the lane
      - LVT
      - SLVT beside SLVT cells
+
+The top's hold delay goes where the specification puts it. A fabric input
+counts from the early clock of the register at the top's mean and ends at its
+slice register's late clock, which the 5% derates on some 300 ps of insertion
+alone set about 30 ps apart, so each fabric input takes about one delay cell
+of its own. The lanes' registers are clocked at the top's mean, so the flat
+timing across the hierarchy counts the fabric inputs from the same place as
+the top, and the fabric lead of 5 ps covers what the two means still differ
+by. Hold is repaired to 5 ps over the uncertainty, since the flow's and
+sign-off's hold are the same on the same layout. The lanes' outputs are taken
+at the earliest that their minimum budgets allow, and the lanes' inputs are
+given at least their minimum budgets, so that delay which a lane's own
+outputs held back in release 3.0 now stands in the top. Run grade-2 gives the
+hold buffers by kind of end and by cause.
 
 Both levels use SLVT only where setup repair swaps a cell on a miss, the lane
 within its cap of 28%, with the cells of most slack returned to LVT, and the
