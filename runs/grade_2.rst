@@ -226,9 +226,9 @@ Results
    * - hold buffers on the 20 worst setup paths
      - 2 on ``held[15]`` at +24.6 ps
      - none, the worst +38.5 ps
-   * - SLVT share
+   * - SLVT share (own check)
      - 1.0%
-     - 7.7%
+     - 2.6%
 
 The lane's hold buffers stand 0.02 points under the limit. Its repair margin of
 10 ps buys 108.5 um2 of its 179.2 um2 (4.83%), but sign-off read the lane's

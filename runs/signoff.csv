@@ -24,19 +24,19 @@ smj_engine_1ghz,bench_lane_records_per_kcycle,1000
 smj_engine_1ghz,bench_lane_tuples_per_kcycle,996
 smj_engine_1ghz,bench_workload_begin_ns,565
 smj_engine_1ghz,bench_workload_end_ns,2565
-smj_engine_1ghz,cell_area_um2,8018.68
+smj_engine_1ghz,cell_area_um2,7466.72
 smj_engine_1ghz,core_area_um2,118057
 smj_engine_1ghz,die_area_um2,119815
 smj_engine_1ghz,excepted_endpoints,10
 smj_engine_1ghz,exceptions,9
-smj_engine_1ghz,hold_slack_ns,0.014048
+smj_engine_1ghz,hold_slack_ns,0.003881
 smj_engine_1ghz,max_delays_ns,3
 smj_engine_1ghz,period_ns,1
-smj_engine_1ghz,power_mw,225.112
-smj_engine_1ghz,setup_slack_ns,0.052919
-smj_engine_1ghz,synth_cells,22039
+smj_engine_1ghz,power_mw,225.166
+smj_engine_1ghz,setup_slack_ns,0.055187
+smj_engine_1ghz,synth_cells,22046
 smj_engine_1ghz,timed_endpoints,41377
-smj_engine_1ghz,wire_length_um,1.16429e+06
+smj_engine_1ghz,wire_length_um,1.01499e+06
 smj_engine_b0,bench_engine_tuples_per_kcycle,2000
 smj_engine_b0,bench_lane_latency_cycles,10
 smj_engine_b0,bench_lane_records_per_kcycle,1000
@@ -81,18 +81,18 @@ smj_lane_1ghz,bench_lane_records_per_kcycle,1000
 smj_lane_1ghz,bench_lane_tuples_per_kcycle,996
 smj_lane_1ghz,bench_workload_begin_ns,565
 smj_lane_1ghz,bench_workload_end_ns,2565
-smj_lane_1ghz,cell_area_um2,2256.2
+smj_lane_1ghz,cell_area_um2,2245.73
 smj_lane_1ghz,core_area_um2,8820.9
 smj_lane_1ghz,die_area_um2,9705.03
 smj_lane_1ghz,excepted_endpoints,0
 smj_lane_1ghz,exceptions,4
-smj_lane_1ghz,hold_slack_ns,0.008586
+smj_lane_1ghz,hold_slack_ns,0.004482
 smj_lane_1ghz,period_ns,1
-smj_lane_1ghz,power_mw,27.002
-smj_lane_1ghz,setup_slack_ns,0.024329
-smj_lane_1ghz,synth_cells,8813
+smj_lane_1ghz,power_mw,27.0112
+smj_lane_1ghz,setup_slack_ns,0.040254
+smj_lane_1ghz,synth_cells,8755
 smj_lane_1ghz,timed_endpoints,14584
-smj_lane_1ghz,wire_length_um,127625
+smj_lane_1ghz,wire_length_um,123678
 smj_lane_b0,bench_engine_tuples_per_kcycle,2000
 smj_lane_b0,bench_lane_latency_cycles,10
 smj_lane_b0,bench_lane_records_per_kcycle,1000
