@@ -822,11 +822,13 @@ lane no longer holds for itself in func mode.
 The scan shift at 10 ns, the resets and the clock multiplexer are the same in
 both grades. ``make handoff-1ghz`` writes the grade's
 views, in one revision folder named ``1ghz``, into ``build/handoff_1ghz/``,
-with its own timing session script and summary. In run handoff-grade-1 it
-wrote 23 files, and its timing from the handed-off files alone read within
-1.6 ps of the sign-off's setup slack in func mode at every corner.
+with its own timing session script and summary. In run handoff-grade-2, on
+the layouts of release 3.1 in the checkout of run signoff-grade-2, it wrote
+23 files in 16 min 29 s, and its timing from the handed-off files alone read within
+1.9 ps of the sign-off's setup slack and 1.4 ps of its hold slack in func
+mode at every corner.
 
-.. list-table:: Timing of the 1.0 GHz hand-off in func mode, run handoff-grade-1
+.. list-table:: Timing of the 1.0 GHz hand-off in func mode, run handoff-grade-2
    :header-rows: 1
 
    * - level
@@ -837,42 +839,45 @@ wrote 23 files, and its timing from the handed-off files alone read within
      - sign-off hold
    * - ``smj_lane``
      - SS
-     - 22.7
-     - 24.5
-     - 24.3
-     - 23.2
+     - 38.4
+     - 26.4
+     - 40.3
+     - 24.9
    * - ``smj_lane``
      - TT
-     - 105.6
-     - 15.6
-     - 106.4
-     - 15.0
+     - 121.6
+     - 17.0
+     - 123.0
+     - 15.8
    * - ``smj_lane``
      - FF
-     - 147.8
-     - 10.0
-     - 148.7
-     - 8.6
+     - 157.0
+     - 10.1
+     - 158.0
+     - 9.0
    * - ``smj_engine``
      - SS
-     - 52.9
-     - 30.4
-     - 52.9
-     - 30.4
+     - 55.0
+     - 19.8
+     - 55.2
+     - 19.8
    * - ``smj_engine``
      - TT
-     - 183.5
-     - 21.9
-     - 183.5
-     - 21.9
+     - 179.7
+     - 10.7
+     - 179.5
+     - 10.7
    * - ``smj_engine``
      - FF
-     - 245.4
-     - 14.0
-     - 246.1
-     - 14.0
+     - 245.3
+     - 3.9
+     - 245.1
+     - 3.9
 
-Slack is in ps, against the sign-off of run signoff-grade-1.
+Slack is in ps, against the sign-off of run signoff-grade-2. In shift mode the
+sessions read setup up to 50.8 ps and hold up to 13.4 ps better than the
+sign-off, since OpenSTA passes no clock through a clock gate whose scan enable
+is held high and leaves the registers behind it untimed there.
 
 Open items
 ----------

@@ -1013,14 +1013,14 @@ hold buffers by kind of end and by cause.
 
 Both levels use SLVT only where setup repair swaps a cell on a miss, the lane
 within its cap of 28%, with the cells of most slack returned to LVT, and the
-top in LVT alone. The grade's lane took 139 SLVT cells (1.0%) and its top none
-(run signoff-grade-1). Hold repair keeps every setup slack at zero or above, as
+top in LVT alone. The grade's lane took 384 SLVT cells (2.6%) and its top none
+(run signoff-grade-2). Hold repair keeps every setup slack at zero or above, as
 in release 2.0.
 
 The static drop is judged with each SRAM at 3.4 mW, 3 mW scaled with the clock
-to 3.33 mW and rounded up. On the workload at SS the engine draws 225.1 mW
-with its eight lanes, 218.4 mW dynamic and 6.7 mW leakage, against 201.0 mW
-in release 2.0 (run signoff-grade-1).
+to 3.33 mW and rounded up. On the workload at SS the engine draws 225.2 mW
+with its eight lanes, 218.4 mW dynamic and 6.8 mW leakage, against 201.0 mW
+in release 2.0 (run signoff-grade-2).
 
 Differences from the first plan
 -------------------------------

@@ -123,3 +123,14 @@ machine's router had already made for the grade's flow::
    ci-early-1ghz passed in 247 s
    ci: 4 passed, 0 failed
    engine_floorplan smj_engine: pass, die 624.132 x 191.970 um (119814.6 um2), spine 50.472 um, widest channel 9.864 um, 2710 ports on their sides
+
+Run ci-11 took commit 91a3ff0, the grade's release 3.1 flow, on a clean clone
+with an empty HOME. It passed in 25 min 2 s, beside the clean sign-off of
+run signoff-grade-2 and a rebuild of release 2.0's layouts. The grade's early
+part now lays the grade's lane out with its new budgets::
+
+   ci-function passed in 870 s
+   ci-lane-flow passed in 16 s
+   ci-early passed in 268 s
+   ci-early-1ghz passed in 348 s
+   ci: 4 passed, 0 failed

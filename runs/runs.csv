@@ -70,3 +70,22 @@ lane-release-3,5126317,smj_lane_1ghz,"signoff run --release, SIGNOFF PASS, 29 ch
 ci-10,6c2df80,both,"CI on a clean clone, 23 min 50 s beside two top sign-offs",,,,,,,,ci.rst
 handoff-grade-1,d6c51cc,both,"make handoff-1ghz, 23 files, 1,025 s",,,,,,,,release_3.rst
 engine-release-3,2c1418c,smj_engine_1ghz,"signoff run --release, SIGNOFF PASS, 30 checks",52.9,0,14.0,0,0,8019,57832,release_3.rst
+lane-grade-4,04748ef,smj_lane_1ghz,"final, trial budgets (flow uncommitted)",0.5,0,10.1,0,,2282,14754,grade_2.rst
+lane-grade-5,04748ef,smj_lane_1ghz,"final, trial budgets (flow uncommitted)",35.0,0,10.1,0,,2259,14442,grade_2.rst
+lane-grade-6,04748ef,smj_lane_1ghz,"final, budgets from engine-grade-12 (flow uncommitted)",49.6,0,10.1,0,,2233,14267,grade_2.rst
+lane-grade-7,e40e2c8,smj_lane_1ghz,final,38.3,0,10.1,0,,2246,14602,grade_2.rst
+lane-grade-8,e40e2c8,smj_lane_1ghz,"final, wider budgets, taken back",10.9,0,10.1,0,,2257,14629,grade_2.rst
+engine-grade-9,04748ef,smj_engine_1ghz,"placement, stopped (flow uncommitted)",-261.4,-18295.9,12.0,,,7250,45639,grade_2.rst
+engine-grade-10,04748ef,smj_engine_1ghz,"closing stage failed (flow uncommitted)",64.1,0,4.0,0,,7526,48504,grade_2.rst
+engine-grade-11,04748ef,smj_engine_1ghz,"final (flow uncommitted)",-100.4,-389.4,18.6,0,,,49429,grade_2.rst
+engine-grade-12,04748ef,smj_engine_1ghz,"closing stage (flow uncommitted)",45.9,0,3.5,0,,7294,47688,grade_2.rst
+engine-grade-14,04748ef,smj_engine_1ghz,"closing stage failed (flow uncommitted)",67.8,0,4.7,0,,,48539,grade_2.rst
+engine-grade-17,04748ef,smj_engine_1ghz,"closing stage (flow uncommitted)",44.4,0,2.4,0,,7431,48327,grade_2.rst
+engine-grade-18,91a3ff0,smj_engine_1ghz,closing stage,55.0,0,3.8,0,,7467,48977,grade_2.rst
+signoff-grade-2,91a3ff0,smj_lane_1ghz,"make signoff-1ghz --record from a clean checkout, SIGNOFF PASS, 28 checks",40.3,0,4.5,0,0,2246,14602,signoff_grade_2.rst
+signoff-grade-2,91a3ff0,smj_engine_1ghz,"make signoff-1ghz --record from a clean checkout, SIGNOFF PASS, 29 checks, own checks pass",55.2,0,3.9,0,0,7467,48977,signoff_grade_2.rst
+ci-11,91a3ff0,both,"CI on a clean clone, 25 min 2 s beside a clean sign-off and a rebuild",,,,,,,,ci.rst
+rebuild-release-2,91a3ff0,both,"make lane-b0 engine-b0, four final DEFs as signoff-clean-5's",,,,,,,,release_3_1.rst
+handoff-grade-2,f92f829,both,"make handoff-1ghz, 23 files, 16 min 29 s",,,,,,,,release_3_1.rst
+lane-release-4,f92f829,smj_lane_1ghz,"signoff run --release, SIGNOFF PASS, 29 checks",40.3,0,4.5,0,0,2246,14602,release_3_1.rst
+engine-release-4,f92f829,smj_engine_1ghz,"signoff run --release, SIGNOFF PASS, 30 checks",55.2,0,3.9,0,0,7467,48977,release_3_1.rst

@@ -114,13 +114,17 @@ now come from OpenROAD's extraction as the sign-off's do. B0 is not released at
 either level. Release 1.1's outline, with every result bus in the spine,
 builds from its own commit, 09c2edf.
 
-Release 3.0 is the 1.0 GHz grade of both levels at commit 2c1418c, on the
-layouts of signoff-grade-1. `signoff run --release` gave SIGNOFF PASS for the
-lane (lane-release-3, 29 checks) and the engine top (engine-release-3,
-30 checks) (`runs/release_3.rst`). Its hand-off is that of run
-handoff-grade-1, whose top timing reads within 0.7 ps of the sign-off's in
-func mode at every corner. The grade's own check of the top's hold buffers
-fails, as the section 1.0 GHz grade below says.
+Release 3.1 is the 1.0 GHz grade of both levels at commit 91a3ff0, signed
+off on every target of the grade. One `make signoff-1ghz` from a clean
+checkout of that commit, with the locked files beside it, gave SIGNOFF PASS
+for the lane (28 checks) and the engine top (29 checks) and passed every own
+check of the grade (run signoff-grade-2, `runs/signoff_grade_2.rst`).
+`signoff run --release` then gave SIGNOFF PASS for the lane (lane-release-4,
+29 checks) and the top (engine-release-4, 30 checks) with the recorded figures
+committed (`runs/release_3_1.rst`). Its hand-off is that of run
+handoff-grade-2, whose top timing reads within 0.2 ps of the sign-off's in
+func mode at every corner. Release 3.0, at commit 2c1418c, failed the grade's
+own check of the top's hold buffers (11.69%) and is superseded.
 
 Open in release 2.0 besides B0: the top's hold buffers take 7.26% of its cell
 area against the limit of 8%, after the fabric inputs' hold was repaired 25 ps
@@ -143,54 +147,47 @@ was not applicable there. It passes in the project's own checkout.
 The grade of the plan's section "Release 3.0: a 1.0 GHz grade" is a layout of
 both levels at 1.0 GHz in release 2.0's outlines, on B0's rules, from the
 same RTL. `make signoff-1ghz` builds and signs it off in folders of its own,
-and release 2.0 stays the default of `make signoff`. Its figures come from
-the grade's sign-off in a clean clone (run signoff-grade-1,
-`runs/signoff_grade_1.rst`), the lane's at commit 9eee8d7 and the top's with
-the own checks at commit d6c51cc, whose lane inputs are the same. Its layouts
-are those of runs lane-grade-3 and engine-grade-7 (`runs/grade_1.rst`).
+and release 2.0 stays the default of `make signoff`; after the grade's last
+flow change its four final DEFs were rebuilt byte for byte as in
+signoff-clean-5. The figures below come from run signoff-grade-2 on commit
+91a3ff0, whose layouts are those of runs lane-grade-7 and engine-grade-18
+(`runs/grade_2.rst`).
 
-![routed engine top of the 1.0 GHz grade](runs/pictures/engine_grade_7.png)
+![routed engine top of the 1.0 GHz grade](runs/pictures/engine_grade_18.png)
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| lane setup, SS, 1.0 ns | slack at least 0 | +24.3 ps | signoff-grade-1 | met |
-| lane hold, FF | slack at least 0 | +8.6 ps | signoff-grade-1 | met |
-| engine setup, SS, 1.0 ns | slack at least 0 | +52.9 ps | signoff-grade-1 | met |
-| engine hold, FF | slack at least 0 | +14.0 ps | signoff-grade-1 | met |
-| flat timing across the hierarchy | slack at least 0 | +41.9 ps setup SS, +8.5 ps hold FF | signoff-grade-1 | met |
-| data transition | 110 ps | 100.8 ps lane, 109.6 ps top at SS | signoff-grade-1 | met |
-| clock transition at every tree pin, own check | 80 ps | 55.6 ps lane, 68.8 ps top | signoff-grade-1 | met |
-| engine port budgets | 450, 500 and 900 ps | in the constraints, worst slack +66.1 ps from the fabric inputs | engine-grade-7 | met |
-| core skew across the hierarchy | 100 ps | 55.8 ps SS, 43.1 ps FF | signoff-grade-1 | met |
-| hold buffers | under 8% of each level's cell area | 7.87% lane, 11.69% top | signoff-grade-1 | lane met, top missed |
-| SLVT share | at most 28% a level | 1.0% lane, 0% top | signoff-grade-1 | met |
-| static drop per rail, SRAMs at 3.4 mW | 1% lane, 2% top | 0.66% lane, 1.43% VDD and 1.41% VSS top | signoff-grade-1 | met |
-| outlines | release 2.0's | lane abstract equal to release 2.0's, top 624.132 by 191.970 um | lane-abstract-check, signoff-grade-1 | met |
-| scan chains | at most 1,000 flops, every chain shifts | 44 chains of 732 to 844 flops through the top | signoff-grade-1 | met |
-| bench figures | 1995 and 995 a kcycle, latency at most 10 | 2000, 1000 and 996, 10 cycles | signoff-grade-1 | met |
-| line and branch coverage, mutants | 90%, and 85% and 70% | 100% and 100% at both levels, mutants 100% lane and 96.7% top | signoff-grade-1 | met |
-| hold buffers on the worst setup paths | none on a setup-critical end | lane: 2 on its worst end (+24.6 ps); top: none on its 20 worst | signoff-grade-1 | lane not met |
-| power on the workload, SS | reported beside release 2.0's 201.0 mW | 225.1 mW with the eight lanes, 218.4 mW dynamic and 6.7 mW leakage, against 201.0 mW (194.5 and 6.5) in release 2.0 | signoff-grade-1 | reported |
+| lane setup, SS, 1.0 ns | slack at least 0 | +40.3 ps | signoff-grade-2 | met |
+| lane hold, FF | slack at least 0 | +4.5 ps (shift), +9.0 ps (func) | signoff-grade-2 | met |
+| engine setup, SS, 1.0 ns | slack at least 0 | +55.2 ps | signoff-grade-2 | met |
+| engine hold, FF | slack at least 0 | +3.9 ps | signoff-grade-2 | met |
+| flat timing across the hierarchy | slack at least 0 | +52.5 ps setup SS, +3.1 ps hold FF | signoff-grade-2 | met |
+| data transition | 110 ps | 102.8 ps lane, 104.5 ps top at SS | signoff-grade-2 | met |
+| clock transition at every tree pin, own check | 80 ps | 55.5 ps lane, 67.8 ps top | signoff-grade-2 | met |
+| engine port budgets | 450, 500 and 900 ps | in the constraints, worst slack +54.9 ps from the result ports' inputs | engine-grade-18 | met |
+| lane budgets kept by the final top | each group within its maximum and minimum | every group within both | signoff-grade-2 | met |
+| core skew across the hierarchy | 100 ps | 72.8 ps SS, 50.1 ps FF | signoff-grade-2 | met |
+| hold buffers | under 8% of each level's cell area | 7.98% lane, 6.84% top | signoff-grade-2 | met |
+| SLVT share | at most 28% a level | 2.6% lane, 0% top | signoff-grade-2 | met |
+| static drop per rail, SRAMs at 3.4 mW | 1% lane, 2% top | 0.35% lane, 1.44% VDD and 1.42% VSS top | signoff-grade-2 | met |
+| outlines | release 2.0's | lane abstract equal to release 2.0's, top 624.132 by 191.970 um | lane-abstract-check, signoff-grade-2 | met |
+| scan chains | at most 1,000 flops, every chain shifts | 44 chains of 732 to 844 flops through the top | signoff-grade-2 | met |
+| bench figures | 1995 and 995 a kcycle, latency at most 10 | 2000, 1000 and 996, 10 cycles | signoff-grade-2 | met |
+| line and branch coverage, mutants | 90%, and 85% and 70% | 100% and 100% at both levels, mutants 100% lane and 96.7% top | signoff-grade-2 | met |
+| hold buffers on the worst setup paths | none on a setup-critical end | lane: none on its 20 worst (+38.5 ps); top: none under 33 ps, one on its worst (+54.9 ps) | grade-2 | met |
+| power on the workload, SS | reported beside release 2.0's 201.0 mW | 225.2 mW with the eight lanes, 218.4 mW dynamic and 6.8 mW leakage, against 201.0 mW (194.5 and 6.5) in release 2.0 | signoff-grade-2 | reported |
 
-The RTL needed no patch. The status read from the lanes, which missed by
-1.1 ps with its registers at the west end, met once the read data registers
-and the status multiplexer stood in the spine under lanes 1 and 5. The
-lane's budgets come from the top's measured time at each pin group (the
-constraints document, section 1.0 GHz grade).
+The RTL needed no patch. The top's hold delay fell from 11.69% to 6.84% of its
+cell area once the lanes were clocked at the top's own mean and hold was
+repaired to 5 ps in place of 15, and the lanes' budgets, now with minimums,
+are kept because the top's repair times the lanes at them
+(`runs/grade_2.rst`, the constraints document, section 1.0 GHz grade).
 
-Open in the grade: the top's hold buffers take 11.69% of its cell area, over
-the limit of 8%. Setup repair at 1.0 ns made the slices' entry paths faster,
-and they took more delay cells. A flow that repaired hold to 5 ps in place of
-15 ps brought the share to 6.87% (engine-grade-8), but left one fabric input
-wire, driven by its port, at 111.1 ps, which the top's closing stage cannot
-mend. The lane's worst setup end, a counter register at +24.6 ps, carries two
-hold buffers after the gate where its configuration inputs meet, so the
-plan's rule that hold repair take no setup slack from a setup-critical end is
-not met there. On the final top the engine's time at the lanes' result and
-scan pins is over the lanes' budgets, by 21 to 59 ps, which the lanes' own
-slack covers in the flat timing. The top's worst data transition, 109.6 ps at
-SS, is a fabric input's wire from its port to its buffer, 0.4 ps under the
-limit, and no step of the flow can mend such a wire.
+Thin margins in the grade: the lane's hold buffers take 7.98% of its cell
+area, 0.02 points under the limit; the top's hold in flat timing is +3.1 ps
+at FF and in sign-off +3.9 ps; the top's worst data transition, 104.5 ps at
+`scan_out[16]`, is 5.5 ps under the limit. The wires from the fabric ports to
+their buffers, 109.6 ps in release 3.0, now read at most 86.5 ps.
 
 Size
 ----
@@ -246,11 +243,12 @@ KLayout, Verilator and the ASAP7 platform of OpenROAD-flow-scripts under
 |---|---|
 | `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutant checks at both levels side by side, the lane through placement with its equivalence and floorplan checks, the early sign-off of both levels and the top's floorplan check, and the same early checks of the 1.0 GHz grade |
 | `make signoff` | A0 and B0 of both levels to GDS, the sign-off of all four configurations, the B0 equivalences and every own check of both revisions; `SIGNOFF_FLAGS=--record` or `--release` passes on. It runs at most four parts at once and the two top sign-offs one after the other, since a top's sign-off takes up to 14 GB; it took 2 h 6 min on 15 cores, with the machine's memory in use at up to 32 GB with other work beside it (signoff-clean-5), so it wants a machine of 48 GB |
-| `make signoff-1ghz` | the 1.0 GHz grade of both levels to GDS, its two sign-offs and its own checks; `SIGNOFF_FLAGS` passes on |
+| `make signoff-1ghz` | the 1.0 GHz grade of both levels to GDS, its two sign-offs and its own checks; `SIGNOFF_FLAGS` passes on. From a clean checkout it took 69 min 20 s beside other work (signoff-grade-2) |
 | `make lane-final-1ghz`, `make engine-b0-1ghz` | the grade's lane, and the grade's top with its closing stage; any target name ending in `-1ghz` runs that target for the grade |
 | `make handoff-1ghz` | the grade's views into `build/handoff_1ghz/`, with its timing session script and summary |
 | `make lane-abstract-check`, `make lane-abstract-cases` | the grade's lane abstract against release 2.0's (size, pins, supply pins, M6 obstructions), and the check on a moved pin and an added obstruction, where it must fail |
-| `make setup-path-hold-lane`, `make setup-path-hold-engine`, `make path-groups-engine` | reports for the run records: hold buffers on each level's 20 worst setup paths, and the top's worst setup slack by kind of path |
+| `make setup-path-hold-lane`, `make setup-path-hold-engine`, `make path-groups-engine`, `make hold-causes-engine` | reports for the run records: hold buffers on each level's 20 worst setup paths, the top's worst setup slack by kind of path, and the top's hold buffers by kind of end and by cause |
+| `make lane-budgets-1ghz`, `make lane-budgets-cases-1ghz` | the engine's time at each lane pin group against the grade's lane budgets, maximum at SS and minimum at FF (one of the grade's own checks), and the check on faulty budgets, where it must fail |
 | `make lane-final`, `make engine-final` | A0 of the lane or the top from RTL to a routed database and GDS |
 | `make lane-b0`, `make engine-b0` | the B0 ECO of the lane or the top on its routed A0 database |
 | `make lane-b0-equivalence`, `make engine-b0-equivalence` | each B0 netlist proved equal to its A0 netlist |
