@@ -8,8 +8,8 @@ find where the hold delay went, take out its causes in one flow, derive the
 lane's budgets again, and make the top keep them. The lane ends as lane-grade-7
 and the top as engine-grade-18, with hold buffers at 7.98% and 6.84% of their
 cell areas. The figures are the flow's and the project's own checks' on the
-final layouts. Sign-off of release 3.1 is recorded in the run record
-signoff-grade-2.
+final layouts. Sign-off of release 3.1, with its static drop, power and
+transitions, is recorded in the run record signoff-grade-2.
 
 Diagnosis
 ---------
@@ -207,6 +207,88 @@ Results
    * - SLVT share
      - 0%
      - 0%
+
+The top's worst setup slack at SS by kind of path on the final layouts
+(``make path-groups-engine-1ghz``, sign-off's views of the lanes). No group
+has a failing end, so every group's TNS is 0 in both runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind of path
+     - engine-grade-7
+     - engine-grade-18
+     - worst end in engine-grade-18
+   * - registers in core_clk
+     - +62.5 ps
+     - +146.2 ps
+     - a transit slice's head entry
+   * - registers in cfg_clk
+     - +1043.6 ps
+     - +973.7 ps
+     - ``response_read_data[11]``
+   * - core_clk to cfg_clk
+     - +116.0 ps
+     - +164.2 ps
+     - ``response_read_data[1]``, the status read
+   * - cfg_clk to core_clk
+     - +52.9 ps
+     - +74.3 ps
+     - ``u_lane_4/cfg_write_data[20]``
+   * - fabric stream inputs
+     - +66.1 ps
+     - +99.6 ps
+     - a stream slice's ``skid_last``
+   * - fabric stream outputs
+     - +95.8 ps
+     - +148.5 ps
+     - ``inner_tready[7]``
+   * - result port inputs
+     - +69.1 ps
+     - +54.9 ps
+     - ``res1_tready`` into the output slice's clock gate
+   * - result port outputs
+     - +241.1 ps
+     - +237.6 ps
+     - ``res0_tdata[120]``
+   * - AXI4-Lite inputs
+     - +546.2 ps
+     - +604.4 ps
+     - ``write_data[8]``
+   * - AXI4-Lite outputs
+     - +630.8 ps
+     - +663.0 ps
+     - ``s_axil_rdata[24]``
+
+The top's cells by kind (``make cell-breakdown-1ghz``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - engine-grade-7
+     - engine-grade-18
+   * - logic
+     - 13,140, 1,036.4 um2
+     - 13,145, 1,038.1 um2
+   * - flops
+     - 8,832, 3,266.3 um2
+     - 8,832, 3,255.7 um2
+   * - clock gates and clock logic
+     - 55, 16.7 um2
+     - 55, 16.7 um2
+   * - clock buffers and inverters
+     - 639, 167.8 um2
+     - 659, 173.1 um2
+   * - repeaters
+     - 22,022, 2,594.5 um2
+     - 20,248, 2,472.5 um2
+   * - hold buffers
+     - 13,144, 937.0 um2
+     - 6,038, 510.7 um2
+   * - standard cells
+     - 57,832, 8,018.7 um2
+     - 48,977, 7,466.7 um2
 
 .. list-table:: The lane, release 3.0 against release 3.1
    :header-rows: 1
