@@ -209,7 +209,7 @@ Results
      - 0%
 
 The top's worst setup slack at SS by kind of path on the final layouts
-(``make path-groups-engine-1ghz``, sign-off's views of the lanes). No group
+(``make path-groups-engine-1ghz``, the lanes timed by their views). No group
 has a failing end, so every group's TNS is 0 in both runs.
 
 .. list-table::
