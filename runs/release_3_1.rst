@@ -50,3 +50,9 @@ signoff-clean-5::
 The grade's own checks are not part of a release run; their results are those
 of signoff-grade-2, all passing. The hand-off of release 3.1 is run
 handoff-grade-2, in the integration notes' section 1.0 GHz grade.
+
+The B0 rows of ``signoff/pending``, whose reasons begin with ``tool:``, were
+tried again on that rebuild with ``signoff run signoff/smj_lane_b0.toml --only
+frozen,goals``: the frozen check stopped as before with ``frozen.start is the
+final layout itself``, since the B0 lane equals its A0 layout, so the rows
+stand.
