@@ -34,6 +34,8 @@ runs and their commits are in `runs/runs.csv`.
 | engine top, A0 | SIGNOFF PASS, 28 checks | signoff-clean-4 | signed off |
 | lane, B0 | SIGNOFF OPEN, 26 checks passed, frozen and goals open | signoff-clean-4 | open, tool |
 | engine top, B0 | SIGNOFF OPEN, 28 checks passed, levels open | signoff-clean-4 | open, tool |
+| lane, 1.0 GHz grade | SIGNOFF PASS, 28 checks | signoff-grade-2, commit 91a3ff0 | signed off |
+| engine top, 1.0 GHz grade | SIGNOFF PASS, 29 checks | signoff-grade-2, commit 91a3ff0 | signed off |
 
 The lane's B0 layout is its A0 layout unchanged. Its ECO reads the routed A0
 database with the B0 constraints (hold uncertainty 10 ps, data transitions
@@ -43,7 +45,9 @@ cannot judge the B0 lane, and the goal on changed cells takes its figures from
 that check. The top's B0 ECO resizes three drivers and lays five moved result
 wires again, and the frozen check passes on it. The B0 top is open only
 because its levels check needs a PASS from the B0 lane. These items stand in
-the pending list with reasons that start with `tool:`. The own checks
+the pending list with reasons that start with `tool:`; tried again on a
+rebuild at commit 91a3ff0, the frozen check stopped the same way
+(`runs/release_3_1.rst`). The own checks
 `frozen-layout` and `change-count` and the equivalence of each B0 netlist with
 its A0 netlist stand in for the lane.
 
