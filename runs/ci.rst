@@ -134,3 +134,7 @@ part now lays the grade's lane out with its new budgets::
    ci-early passed in 268 s
    ci-early-1ghz passed in 348 s
    ci: 4 passed, 0 failed
+
+Run ci-12 took commit 08ed5c2, release 3.1 with its records, the same way. It
+passed in 23 min 40 s (ci-function 837 s, ci-lane-flow 15 s, ci-early 245 s,
+ci-early-1ghz 323 s). Later commits change only records and documents.

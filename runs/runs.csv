@@ -89,3 +89,4 @@ rebuild-release-2,91a3ff0,both,"make lane-b0 engine-b0, four final DEFs as signo
 handoff-grade-2,f92f829,both,"make handoff-1ghz, 23 files, 16 min 29 s",,,,,,,,release_3_1.rst
 lane-release-4,f92f829,smj_lane_1ghz,"signoff run --release, SIGNOFF PASS, 29 checks",40.3,0,4.5,0,0,2246,14602,release_3_1.rst
 engine-release-4,f92f829,smj_engine_1ghz,"signoff run --release, SIGNOFF PASS, 30 checks",55.2,0,3.9,0,0,7467,48977,release_3_1.rst
+ci-12,08ed5c2,both,"CI on a clean clone, 23 min 40 s",,,,,,,,ci.rst
