@@ -172,21 +172,29 @@ and sends an empty side as a single beat with ``tuser`` and ``tlast`` set. A
 beat with ``tuser`` set and ``tlast`` clear is taken and dropped.
 
 A lane halts when the 257th inner record of one key reaches its inner head
-before the outer side has ended. Both of its ``tready`` outputs fall, it queues
-no further tuple and no end beat, and the tuples already queued still leave.
-Its ``overflow`` bit is set in its ``STATUS`` register (lane block offset 0x08,
-bit 1) and in ``LANE_STATUS`` (address 0x004, bit ``k``). The engine has no
-interrupt output, so software polls ``LANE_STATUS``. The other lanes keep
-running, and each keeps its share of its port.
+before the outer side has ended, even if no outer record can still meet the
+group. The outer side has ended once the lane has finished with its last outer
+record. Both of the lane's ``tready`` outputs fall, it queues no further tuple
+and no end beat, and the tuples already queued still leave. Its ``overflow``
+bit is set in its ``STATUS`` register (lane block offset 0x08, bit 1) and in
+``LANE_STATUS`` (address 0x004, bit ``k``). The engine has no interrupt output,
+so software polls ``LANE_STATUS``. The other lanes keep running, and each keeps
+its share of its port.
 
 A write of bit 2 (``CLEAR_HALT``) to the lane's ``COMMAND`` register (lane
 block offset 0x04) clears the halt. By the interface specification, section
 Group buffer and overflow halt, the lane then clears ``overflow``, takes and
 drops the rest of each side of the halted join up to its ``tlast`` beat without
-queuing tuples, and queues the halted join's end beat. The fabric simply goes on
-sending the halted join to its end. That end beat looks like any other, so
-software that has read ``overflow`` set marks the lane's open join as failed and
-discards that lane's tuples up to and including its next end beat.
+queuing tuples, and queues the halted join's end beat. The fabric simply goes
+on sending the halted join to its end. That end beat looks like any other, and
+tuples and end beats that the lane queued before the halt still leave after
+``overflow`` is set, so the next end beat may belong to an earlier join.
+Software that reads ``overflow`` set therefore writes ``SNAPSHOT`` before
+``CLEAR_HALT`` and reads ``INNER_LO`` and ``INNER_HI``. The halted join is the
+one that holds the inner record of that number, counting the records sent on
+the lane's inner input since its counters were last cleared or loaded. Software
+marks that join as failed and discards its tuples up to and including its own
+end beat in the lane's order. The joins before it are complete.
 
 Clocking
 --------
@@ -250,13 +258,14 @@ engine.
      - reaches its synchronizer within 2,222 ps
 
 At power-up both clocks must run before either reset is released. Holding both
-resets low together for 8 ``cfg_clk`` cycles covers both minimums. They may then
-be released in either order. The stream ``tready`` outputs rise between the
-fourth and the eighth ``clk`` cycle after ``rst_n`` rises, and the fabric may
-present beats before that, since none is taken while ``tready`` is low. An
-AXI4-Lite access during a core reset completes normally, but a command written
-then may be lost, so software writes no ``COMMAND`` and no counter word until 8
-``clk`` cycles after ``rst_n`` has risen.
+resets low together for 8 ``cfg_clk`` cycles covers both minimums. They may
+then be released in either order. The stream ``tready`` outputs rise at the
+earliest after the fourth rising edge of ``clk`` that follows the rise of
+``rst_n``, and at the latest after the eighth. The fabric may present beats
+before that, since none is taken while ``tready`` is low. An AXI4-Lite access
+during a core reset completes normally, but a command written then may be lost,
+so software writes no ``COMMAND`` and no counter word until 8 ``clk`` cycles
+after ``rst_n`` has risen.
 
 A reset of ``rst_n`` alone discards every record, tuple and end beat in the
 engine and clears the counters, shadows and halts. The configuration registers keep
@@ -266,12 +275,12 @@ beat of a join, and the consumer drops what it received of the joins that were
 open.
 
 A reset of ``cfg_rst_n`` alone returns the configuration registers to their
-reset values, which sets every lane's join type to inner, and ends any AXI4-Lite
-transaction in progress without a response. The master must abandon such a
-transaction. The lanes keep running, and a join in progress keeps the join type
-that it sampled at its start. A command written before the reset may or may not
-act. The interface specification, section Clocks and resets, gives both cases
-in full.
+reset values, which sets every lane's join type to inner, and ends any
+AXI4-Lite transaction in progress without a response. The master must abandon
+such a transaction. The lanes keep running, and a join in progress keeps the
+join type that it sampled at its start. A command or counter word write
+accepted before the reset may or may not act. The interface specification,
+section Clocks and resets, gives both cases in full.
 
 Power
 -----

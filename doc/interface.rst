@@ -65,18 +65,19 @@ the deepest pipeline that the reset must clear, with margin. The lane's own
 A reset of ``rst_n`` alone discards every record and tuple in the engine and
 clears the counters, shadows and halts. The configuration registers keep their
 values. While the core domain is in reset, every ``outer_tready``,
-``inner_tready`` and ``res*_tvalid`` is low. ``*_tready`` rises no earlier than
-the fourth ``clk`` cycle after ``rst_n`` rises, and no later than the eighth.
-AXI4-Lite accesses during a core reset complete normally and read the lanes'
-reset values. A command written during a core reset may be lost.
+``inner_tready`` and ``res*_tvalid`` is low. ``*_tready`` rises at the earliest
+after the fourth rising edge of ``clk`` that follows the rise of ``rst_n``, and
+at the latest after the eighth. AXI4-Lite accesses during a core reset complete
+normally and read the lanes' reset values. A command written during a core
+reset may be lost.
 
 A reset of ``cfg_rst_n`` alone returns the configuration registers to their
 reset values and ends any AXI4-Lite transaction in progress without a
 response. Lanes keep running, and a join in progress keeps the join type that
 it sampled at its start. While the configuration domain is in reset,
 ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
-and ``s_axil_rvalid`` are low. A command whose write was accepted before the
-reset may or may not act.
+and ``s_axil_rvalid`` are low. A command or counter word write accepted before
+the reset may or may not act.
 
 In ``test_mode`` the synchronizers are bypassed, so that both resets follow
 their ports directly, and the configuration registers are clocked by ``clk``.
@@ -188,17 +189,19 @@ Group buffer and overflow halt
 Inner records of equal key form a group. A lane stores up to two groups, one
 replaying while the next loads, of at most 256 records each. When the 257th
 inner record of one key reaches the head of the inner input, the lane halts.
-Both inputs then stop taking beats, no further tuple or end beat is queued,
-and the lane's ``overflow`` status bit is set. Tuples already queued still
-leave. A halted lane stays halted until its ``CLEAR_HALT`` command or a core
-reset. ``CLEAR_HALT`` clears ``overflow`` and discards the halted join's
-stored groups and the records waiting in the lane. Each side that has not yet
-ended then takes and drops its beats up to and including its ``tlast`` beat,
-at one a cycle, without queuing tuples. The end beat of the halted join is
-then queued as for any join, and the next join starts. The fabric therefore
-goes on sending the halted join to its end, and needs no flush. Records taken
-after the outer side has ended are not grouped and cannot cause a halt.
-``CLEAR_HALT`` has no effect on a lane that is not halted.
+Both inputs then stop taking beats, no further tuple or end beat is queued, and
+the lane's ``overflow`` status bit is set. Tuples already queued still leave. A
+halted lane stays halted until its ``CLEAR_HALT`` command or a core reset.
+``CLEAR_HALT`` clears ``overflow`` and discards the halted join's stored groups
+and the records waiting in the lane. Each side that has not yet ended then
+takes and drops its beats up to and including its ``tlast`` beat, at one a
+cycle, without queuing tuples. The end beat of the halted join is then queued
+as for any join, and the next join starts. The fabric therefore goes on sending
+the halted join to its end, and needs no flush. Records taken after the outer
+side has ended are not grouped and cannot cause a halt. The outer side has
+ended once the lane has finished with its last outer record. Until then, the
+257th record of one key halts the lane, even if no outer record can still meet
+the group. ``CLEAR_HALT`` has no effect on a lane that is not halted.
 
 Rate and latency
 ----------------
@@ -207,13 +210,14 @@ Without backpressure, a lane takes one record or queues one tuple in each
 cycle, and the engine gives up to two tuples a cycle. The lane's result FIFO
 holds ``RESULT_FIFO_DEPTH`` tuples, ten in this build (four to ten accepted).
 
-Latency is counted for each tuple whose lane holds no earlier tuple of any
-join when the last record that decides the tuple is taken at the engine's
-port, from the cycle in which that record is taken to the cycle in which the
-tuple is valid at a result port, with the result port always ready. It is at
-most 10 cycles. The deciding records of a tuple are its outer record and, for
-a matched tuple, its inner record, or for an unmatched tuple the first inner
-record with a greater key or the inner side's ``tlast`` beat. Because a lane's
+Latency is counted for each tuple whose lane has no earlier tuple or end beat
+on its way to the result port when the last record that decides the tuple is
+taken at the engine's port, from the cycle in which that record is taken to the
+cycle in which the tuple is valid at a result port, with the result port always
+ready. It is at most 10 cycles. The deciding records of a tuple are its outer
+record and, for a matched tuple, its inner record, or for an unmatched tuple
+the first inner record with a greater key or the inner side's ``tlast`` beat. A
+semi tuple is decided by the first inner record of equal key. Because a lane's
 tuples leave in order, the records that decide every earlier tuple of the lane
 also decide a tuple. In particular, the tuples of a second outer record of one
 key follow every tuple of the first, so they wait for the record that ends the
@@ -226,8 +230,9 @@ Result merge
 Lanes 0 to 3 send their tuples and end beats on ``res0``, and lanes 4 to 7 on
 ``res1``, so a lane's results keep their order and its end beat follows its
 last tuple. Each result port serves its four lanes in round-robin order. A
-lane that has a beat waiting is served within four beats of its port. The
-order between lanes is otherwise free.
+lane with a beat waiting at the merge is granted within four grants of its
+port, and up to three beats granted before it may still leave the port first.
+The order between lanes is otherwise free.
 
 Counters
 --------
@@ -246,7 +251,8 @@ Each lane has three 48-bit counters that wrap at 2^48.
    * - inner
      - records taken on the inner input (beats with ``tuser`` set excluded)
 
-An outer record is counted in match when the lane finishes with it. Records are
+An outer record is counted in match when the lane finishes with it. An outer
+record that ``CLEAR_HALT`` discards is not counted in match. Records are
 counted when they are taken at the lane's input. Each counter has a shadow
 copy, which is what the registers read and write. ``SNAPSHOT`` copies all three
 counters into their shadows in one ``clk`` cycle, so a read never mixes two
@@ -339,12 +345,13 @@ write to such an address changes nothing and responds ``SLVERR``. Writes to
 read-only registers are ignored with ``OKAY``. Every other access responds
 ``OKAY``.
 
-The slave handles one access at a time. A write whose address and data are
-both present and a read that are presented in the same cycle are served write
-first. The write's address and data may come in either order or together. A
-read that is presented after the write response of a ``COMMAND`` or shadow
-write has been taken sees the command's effect. ``busy`` and ``overflow`` are
-sampled during the read and may be one or two cycles old.
+The slave handles one access at a time. A write whose address and data are both
+present and a read that are presented in the same cycle are served write first.
+The write's address and data may come in either order or together. A read that
+is presented after the write response of a ``COMMAND`` or shadow write has been
+taken sees the command's effect, including the ``overflow`` that a
+``CLEAR_HALT`` clears. ``busy`` and ``overflow`` are sampled during the read
+and may be one or two cycles old.
 
 Ports of the engine
 -------------------
