@@ -18,6 +18,7 @@ module group_loader
   input  logic                    discarding,
   input  logic                    outer_ended,
   input  logic                    retire,
+  input  logic                    retire_second,
   input  logic                    pause,
   input  logic                    live,
 
@@ -25,7 +26,8 @@ module group_loader
   output logic                    live_issue,
   output logic                    live_finish,
 
-  output logic                    oldest_closing,
+  output logic                    head_closing,
+  output logic                    head_opening,
   output logic                    closing_new_key,
 
   output logic                    group_valid,
@@ -34,6 +36,10 @@ module group_loader
   output logic [ROW_ID_WIDTH-1:0] group_first_row,
   output logic [8:0]              group_count,
   output logic                    oldest_bank,
+
+  output logic                    second_valid,
+  output logic                    second_full,
+  output logic [KEY_WIDTH-1:0]    second_key,
 
   output logic [1:0]              bank_write,
   output logic [7:0]              bank_write_index [2]
@@ -54,7 +60,7 @@ module group_loader
   logic [1:0]              bank_start;
 
   logic                    newer_bank;
-  logic                    second_valid;
+  logic                    head_ready;
   logic                    loading_valid;
   logic                    loading_bank;
   logic [KEY_WIDTH-1:0]    loading_key;
@@ -74,6 +80,8 @@ module group_loader
   // groups
   assign newer_bank = !oldest_bank;
   assign second_valid = bank_state[newer_bank] != BANK_FREE;
+  assign second_full = bank_state[newer_bank] == BANK_FULL;
+  assign second_key = bank_key[newer_bank];
   assign loading_valid = bank_state[0] == BANK_LOADING || bank_state[1] == BANK_LOADING;
   assign loading_bank = bank_state[1] == BANK_LOADING;
   assign loading_key = bank_key[loading_bank];
@@ -105,10 +113,12 @@ module group_loader
 
   assign inner_pop = append || start || end_only || draining;
 
-  // The compare may retire a loading oldest group in the cycle that closes it. In a decision cycle the
-  // replayer is idle and the outer key is above the group's, so neither pause nor live holds the head here.
-  assign oldest_closing = group_valid && !group_full && inner_valid && !outer_ended && !discarding && !halted
-                          && !halt_set && (inner_empty || !same_key || inner_last);
+  // The compare may retire a loading group in the cycle that closes it, and decide the outer head against
+  // a head that opens a group. In a decision cycle the replayer is idle, so neither pause nor live holds the
+  // head here, and a bank is free for the new group whenever the compare uses it.
+  assign head_ready = inner_valid && !outer_ended && !discarding && !halted && !halt_set;
+  assign head_closing = head_ready && (inner_empty || !same_key || inner_last);
+  assign head_opening = head_ready && inner_record && !same_key;
   assign closing_new_key = inner_record && !same_key;
 
   assign live_issue = live && append;
@@ -161,7 +171,7 @@ module group_loader
         bank_state[b] <= BANK_FREE;
       end else if (bank_start[b]) begin
         bank_state[b] <= inner_last ? BANK_FULL : BANK_LOADING;
-      end else if (retire && oldest_bank == b) begin
+      end else if ((retire && oldest_bank == b) || (retire_second && newer_bank == b)) begin
         bank_state[b] <= BANK_FREE;
       end else if (close_loading && loading_bank == b) begin
         bank_state[b] <= BANK_FULL;
@@ -175,7 +185,7 @@ module group_loader
       group_valid <= 1'b0;
       group_full <= 1'b0;
     end else if (retire) begin
-      if (second_valid) begin
+      if (second_valid && !retire_second) begin
         group_valid <= 1'b1;
         group_full <= bank_state[newer_bank] == BANK_FULL || close_loading;
       end else begin
@@ -191,7 +201,7 @@ module group_loader
   end
 
   always_ff @(posedge clk) begin
-    if (retire && second_valid) begin
+    if (retire && second_valid && !retire_second) begin
       group_key <= bank_key[newer_bank];
     end else if (retire || !group_valid) begin
       group_key <= inner_key;
@@ -201,7 +211,7 @@ module group_loader
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       oldest_bank <= 1'b0;
-    end else if (retire) begin
+    end else if (retire && !retire_second) begin
       oldest_bank <= newer_bank;
     end
   end

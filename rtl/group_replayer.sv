@@ -8,6 +8,7 @@ module group_replayer
   input  logic                    clear,
   input  logic                    outer_valid,
   input  logic                    match_replay,
+  input  logic                    head_live,
   input  logic                    live_finish,
 
   input  logic                    group_valid,
@@ -99,7 +100,7 @@ module group_replayer
         REPLAY_IDLE: begin
           if (match_replay && group_multiple) begin
             state <= REPLAY_READ;
-          end else if (match_replay && !group_full) begin
+          end else if ((match_replay && !group_full) || head_live) begin
             state <= REPLAY_LIVE;
           end
         end

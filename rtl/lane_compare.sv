@@ -19,7 +19,11 @@ module lane_compare
   input  logic                 group_full,
   input  logic                 group_single,
   input  logic [KEY_WIDTH-1:0] group_key,
-  input  logic                 oldest_closing,
+  input  logic                 second_valid,
+  input  logic                 second_full,
+  input  logic [KEY_WIDTH-1:0] second_key,
+  input  logic                 head_closing,
+  input  logic                 head_opening,
   input  logic                 closing_new_key,
 
   input  logic                 replay_idle,
@@ -33,7 +37,10 @@ module lane_compare
   output logic                 act,
   output logic                 outer_pop,
   output logic                 retire,
+  output logic                 retire_second,
   output logic                 match_replay,
+  output logic                 head_live,
+  output logic                 from_head,
   output logic                 issue,
   output logic                 issue_flag,
   output logic                 join_done,
@@ -51,11 +58,19 @@ module lane_compare
   logic       key_equal;
   logic       key_greater;
   logic       below_inner;
-  logic       passed;
+  logic       equal_inner;
+  logic       below_second;
+  logic       above_second;
+  logic       oldest_closing;
+  logic       retire_oldest;
+  logic       all_retire;
+  logic       nothing_follows;
   logic       decide;
   logic       outer_record;
   logic       unmatched;
   logic       matched;
+  logic       matched_group;
+  logic       matched_head;
   logic       unmatched_tuple;
   logic       match_pop;
 
@@ -64,23 +79,43 @@ module lane_compare
   assign key_equal = outer_key == group_key;
   assign key_greater = !key_less && !key_equal;
   assign below_inner = outer_key < inner_key;
+  assign equal_inner = outer_key == inner_key;
+  assign below_second = outer_key < second_key;
+  assign above_second = !below_second && outer_key != second_key;
 
   // decisions
   assign act = result_space && !halted;
   assign decide = act && replay_idle && !discarding;
   assign outer_record = outer_valid && !outer_empty;
 
-  // An oldest group that closes in this cycle retires at once, and the outer head is decided against the
-  // inner head that closes it. This saves two cycles where unmatched outer records wait for a group's end.
-  assign passed = key_greater && oldest_closing && (!closing_new_key || below_inner);
+  // Every group below the outer key that is full, or closes in this cycle, retires at once, both banks
+  // together, and the outer head is decided against what follows them in the same cycle. That is the
+  // newer group, or else the inner head, which opens a group in this cycle. A group is never passed
+  // without its records, so the overflow halt still sees every record.
+  assign oldest_closing = !group_full && head_closing;
+  assign retire_oldest = group_valid && key_greater && (group_full || oldest_closing);
+  assign retire_second = retire && second_valid && above_second && (second_full || head_closing);
+  assign all_retire = !group_valid || (retire_oldest && !second_valid) || retire_second;
 
-  assign unmatched = decide && outer_record && (group_valid ? key_less || passed : inner_ended);
-  assign matched = decide && outer_record && group_valid && key_equal;
-  assign retire = decide && outer_record && group_valid && key_greater && (group_full || oldest_closing);
+  // nothing at or below the outer key can follow
+  assign nothing_follows = inner_ended || (head_closing && (inner_last || (closing_new_key && below_inner))
+                                           && !(closing_new_key && equal_inner));
+
+  assign matched_group = decide && outer_record && group_valid && key_equal;
+  assign matched_head = decide && outer_record && all_retire && head_opening && equal_inner;
+  assign matched = matched_group || matched_head;
+  assign unmatched = decide && outer_record && ((group_valid && key_less)
+                                                || (retire_oldest && second_valid && below_second)
+                                                || (all_retire && nothing_follows));
+  assign retire = decide && outer_record && retire_oldest;
   assign join_done = act && replay_idle && outer_ended && inner_ended;
 
-  assign match_replay = matched && (join_type == JOIN_INNER || join_type == JOIN_LEFT_OUTER);
-  assign match_pop = matched && (!match_replay || (group_full && group_single));
+  // A head match issues tuple 0 from the inner head, and the rest of its group follows in live join.
+  assign match_replay = matched_group && (join_type == JOIN_INNER || join_type == JOIN_LEFT_OUTER);
+  assign head_live = matched_head && !inner_last && (join_type == JOIN_INNER || join_type == JOIN_LEFT_OUTER);
+  assign from_head = !(group_valid && key_equal);
+  assign match_pop = (matched_group && (!match_replay || (group_full && group_single)))
+                     || (matched_head && !head_live);
 
   assign unmatched_tuple = join_type == JOIN_LEFT_OUTER || join_type == JOIN_ANTI;
 

@@ -11,6 +11,7 @@ module lane_emitter
   input  logic                    live_issue,
   input  logic                    replaying,
   input  logic                    live,
+  input  logic                    from_head,
 
   input  logic [KEY_WIDTH-1:0]    outer_key,
   input  logic [ROW_ID_WIDTH-1:0] outer_row,
@@ -45,14 +46,16 @@ module lane_emitter
   end
 
   // The data fields load in every cycle from sources chosen by the replay
-  // state alone, and the flag and end beat clear them on the way out, which
-  // keeps the 192-bit register off the decision path.
+  // state and the key comparisons alone, and the flag and end beat clear them
+  // on the way out, which keeps the 192-bit register off the decision path.
+  // Tuple 0 comes from the inner head when the outer key is not the oldest
+  // group's, since then only a group that the head opens can match it.
   always_ff @(posedge clk) begin
     key <= replaying ? replay_key : outer_key;
     outer_row_held <= outer_row;
     if (replaying) begin
       inner_row_held <= replay_row;
-    end else if (live) begin
+    end else if (live || from_head) begin
       inner_row_held <= inner_row;
     end else begin
       inner_row_held <= group_first_row;

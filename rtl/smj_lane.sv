@@ -57,9 +57,13 @@ module smj_lane
 
   logic                    act;
   logic                    retire;
-  logic                    oldest_closing;
+  logic                    retire_second;
+  logic                    head_closing;
+  logic                    head_opening;
   logic                    closing_new_key;
   logic                    match_replay;
+  logic                    head_live;
+  logic                    from_head;
   logic                    compare_issue;
   logic                    compare_flag;
   logic                    join_done;
@@ -76,6 +80,9 @@ module smj_lane
   logic [ROW_ID_WIDTH-1:0] group_first_row;
   logic [8:0]              group_count;
   logic                    oldest_bank;
+  logic                    second_valid;
+  logic                    second_full;
+  logic [KEY_WIDTH-1:0]    second_key;
   logic                    live_issue;
   logic                    live_finish;
 
@@ -165,7 +172,11 @@ module smj_lane
     .group_full        (group_full),
     .group_single      (group_count == 9'd1),
     .group_key         (group_key),
-    .oldest_closing    (oldest_closing),
+    .second_valid      (second_valid),
+    .second_full       (second_full),
+    .second_key        (second_key),
+    .head_closing      (head_closing),
+    .head_opening      (head_opening),
     .closing_new_key   (closing_new_key),
     .replay_idle       (replay_idle),
     .replay_pop        (replay_pop),
@@ -176,7 +187,10 @@ module smj_lane
     .act               (act),
     .outer_pop         (outer_pop),
     .retire            (retire),
+    .retire_second     (retire_second),
     .match_replay      (match_replay),
+    .head_live         (head_live),
+    .from_head         (from_head),
     .issue             (compare_issue),
     .issue_flag        (compare_flag),
     .join_done         (join_done),
@@ -207,12 +221,14 @@ module smj_lane
     .discarding      (discarding),
     .outer_ended     (outer_ended),
     .retire          (retire),
+    .retire_second   (retire_second),
     .pause           (pause),
     .live            (live),
     .halt_set        (halt_set),
     .live_issue      (live_issue),
     .live_finish     (live_finish),
-    .oldest_closing  (oldest_closing),
+    .head_closing    (head_closing),
+    .head_opening    (head_opening),
     .closing_new_key (closing_new_key),
     .group_valid     (group_valid),
     .group_full      (group_full),
@@ -220,6 +236,9 @@ module smj_lane
     .group_first_row (group_first_row),
     .group_count     (group_count),
     .oldest_bank     (oldest_bank),
+    .second_valid    (second_valid),
+    .second_full     (second_full),
+    .second_key      (second_key),
     .bank_write      (bank_write),
     .bank_write_index(bank_write_index)
   );
@@ -231,6 +250,7 @@ module smj_lane
     .clear           (clear),
     .outer_valid     (outer_valid),
     .match_replay    (match_replay),
+    .head_live       (head_live),
     .live_finish     (live_finish),
     .group_valid     (group_valid),
     .group_full      (group_full),
@@ -303,6 +323,7 @@ module smj_lane
     .live_issue     (live_issue),
     .replaying      (replaying),
     .live           (live),
+    .from_head      (from_head),
     .outer_key      (outer_key),
     .outer_row      (outer_row),
     .group_first_row(group_first_row),
