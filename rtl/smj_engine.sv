@@ -129,7 +129,9 @@ module smj_engine
 
   // fabric stream slices
   for (genvar lane = 0; lane < LANES; lane++) begin : g_stream
-    stream_slice u_outer_slice (
+    stream_slice #(
+      .DROP_EMPTY_BEATS(1'b1)
+    ) u_outer_slice (
       .clk       (clk),
       .rst_n     (slice_reset_n[lane]),
       .scan_en   (scan_en),
@@ -145,7 +147,9 @@ module smj_engine
       .out_tuser (lane_outer_tuser[lane])
     );
 
-    stream_slice u_inner_slice (
+    stream_slice #(
+      .DROP_EMPTY_BEATS(1'b1)
+    ) u_inner_slice (
       .clk       (clk),
       .rst_n     (slice_reset_n[lane]),
       .scan_en   (scan_en),

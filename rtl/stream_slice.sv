@@ -1,6 +1,7 @@
 module stream_slice #(
   parameter int DATA_WIDTH = smj_pkg::RECORD_WIDTH,
-  parameter int USER_WIDTH = 1
+  parameter int USER_WIDTH = 1,
+  parameter bit DROP_EMPTY_BEATS = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -30,6 +31,8 @@ module stream_slice #(
   logic                   skid_valid;
   logic                   ready;
   logic                   in_taken;
+  logic                   in_stored;
+  logic                   drop_allowed;
   logic                   head_free;
   logic                   head_load;
   logic                   skid_load;
@@ -42,12 +45,17 @@ module stream_slice #(
   assign in_taken = in_tvalid & ready;
   assign head_free = !head_valid | out_tready;
 
+  // An input slice drops a beat with tuser set and tlast clear of the join that the lane is taking, so that the beat
+  // leaves no empty cycle at the lane's head. drop_allowed comes from registers alone, to keep the port's path short.
+  assign in_stored = in_taken & !(drop_allowed & in_tuser[0] & !in_tlast);
+
   // head takes the skid entry first, so order is kept
+  // An entry loads a dropped beat as well and stays invalid, so that tuser and tlast stay off the load enables.
   assign head_load = head_free & (skid_valid | in_taken);
   assign skid_load = in_taken & !head_free;
 
-  assign head_valid_next = head_free ? (skid_valid | in_taken) : 1'b1;
-  assign skid_valid_next = head_free ? 1'b0 : (skid_valid | in_taken);
+  assign head_valid_next = head_free ? (skid_valid | in_stored) : 1'b1;
+  assign skid_valid_next = head_free ? 1'b0 : (skid_valid | in_stored);
 
   // ready is its own register, so that it is low during reset
   // tlast is kept apart from the gated entries and reset, so that it is never unknown at the port
@@ -71,6 +79,24 @@ module stream_slice #(
     if (skid_load) begin
       skid_last <= in_tlast;
     end
+  end
+
+  // started is set while the lane's input is open in a join of which it has taken a beat. Every other beat is stored,
+  // so that a beat of the next join counts in the two entries, and the first beat of a join starts the lane's join.
+  if (DROP_EMPTY_BEATS) begin : g_drop
+    logic started;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        started <= 1'b0;
+      end else if (head_valid & out_tready) begin
+        started <= !head_last;
+      end
+    end
+
+    assign drop_allowed = started & !(head_valid & head_last) & !(skid_valid & skid_last);
+  end else begin : g_keep
+    assign drop_allowed = 1'b0;
   end
 
   // entries
