@@ -1,6 +1,7 @@
 module axil_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_reset_n,
 
   input  logic [11:0] s_axil_awaddr,
   input  logic        s_axil_awvalid,
@@ -40,6 +41,7 @@ module axil_slave (
   logic [11:2] read_address;
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
+  logic        write_address_core;
 
   logic        active;
   logic        access_write;
@@ -58,6 +60,16 @@ module axil_slave (
   logic        write_complete;
   logic        start_write;
   logic        start_read;
+  logic        write_address_open;
+  logic        write_data_open;
+  logic        read_address_open;
+
+  // LANE_STATUS and the lane words after CONFIG are in the core domain
+  function automatic logic core_register(logic [11:2] address);
+    logic lane_block;
+    lane_block = address[11:10] == 2'b00 && address[9] != address[8];
+    return address == 10'd1 || (lane_block && address[5:2] != 4'd0 && address[5:2] <= 4'd8);
+  endfunction
 
   assign write_address_taken = s_axil_awvalid & write_address_ready;
   assign write_data_taken = s_axil_wvalid & write_data_ready;
@@ -74,6 +86,14 @@ module axil_slave (
   assign start_write = !active & write_complete;
   assign start_read = !active & read_address_held & !write_complete;
 
+  // While the core domain is in reset, an access is taken only once its address, seen with valid high, is outside
+  // it. The address is stable only while valid is high, so a ready that depends on it waits a cycle. Write data
+  // waits for such an address, held or on the port.
+  assign write_address_open = core_reset_n | (s_axil_awvalid & !core_register(s_axil_awaddr[11:2]));
+  assign read_address_open = core_reset_n | (s_axil_arvalid & !core_register(s_axil_araddr[11:2]));
+  assign write_data_open = core_reset_n
+                         | ((write_address_held & !write_done) ? !write_address_core : write_address_open);
+
   // address and data channels
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,15 +107,16 @@ module axil_slave (
       write_address_held <= write_address_held_next;
       write_data_held <= write_data_held_next;
       read_address_held <= read_address_held_next;
-      write_address_ready <= !write_address_held_next;
-      write_data_ready <= !write_data_held_next;
-      read_address_ready <= !read_address_held_next;
+      write_address_ready <= !write_address_held_next & write_address_open;
+      write_data_ready <= !write_data_held_next & write_data_open;
+      read_address_ready <= !read_address_held_next & read_address_open;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_address_taken) begin
       write_address <= s_axil_awaddr[11:2];
+      write_address_core <= core_register(s_axil_awaddr[11:2]);
     end
     if (write_data_taken) begin
       write_data <= s_axil_wdata;

@@ -61,6 +61,7 @@ module smj_engine
   logic [LANES-1:0]                       slice_reset_n;
   logic                                   merge_reset_n;
   logic                                   regs_reset_n;
+  logic                                   slave_reset_n;
 
   logic [LANES-1:0][RECORD_WIDTH-1:0]     lane_outer_tdata;
   logic [LANES-1:0]                       lane_outer_tvalid;
@@ -125,6 +126,7 @@ module smj_engine
     slice_reset_n <= {LANES{core_reset_n}};
     merge_reset_n <= core_reset_n;
     regs_reset_n <= core_reset_n;
+    slave_reset_n <= core_reset_n;
   end
 
   // fabric stream slices
@@ -449,6 +451,7 @@ module smj_engine
   axil_slave u_axil_slave (
     .clk                 (cfg_clock),
     .rst_n               (cfg_reset_n),
+    .core_reset_n        (slave_reset_n),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
