@@ -12,6 +12,7 @@ module stream_slice #(
   output logic                  in_tready,
   input  logic                  in_tlast,
   input  logic [USER_WIDTH-1:0] in_tuser,
+  input  logic                  halted,
 
   output logic [DATA_WIDTH-1:0] out_tdata,
   output logic                  out_tvalid,
@@ -83,6 +84,7 @@ module stream_slice #(
 
   // started is set while the lane's input is open in a join of which it has taken a beat. Every other beat is stored,
   // so that a beat of the next join counts in the two entries, and the first beat of a join starts the lane's join.
+  // A halted lane's beats are stored too, so that its port stops taking beats once the two entries are full.
   if (DROP_EMPTY_BEATS) begin : g_drop
     logic started;
 
@@ -94,7 +96,7 @@ module stream_slice #(
       end
     end
 
-    assign drop_allowed = started & !(head_valid & head_last) & !(skid_valid & skid_last);
+    assign drop_allowed = started & !halted & !(head_valid & head_last) & !(skid_valid & skid_last);
   end else begin : g_keep
     assign drop_allowed = 1'b0;
   end
