@@ -61,7 +61,8 @@ module smj_engine
   logic [LANES-1:0]                       slice_reset_n;
   logic                                   merge_reset_n;
   logic                                   regs_reset_n;
-  logic                                   slave_reset_n;
+  logic                                   core_reset_held_n;
+  logic                                   fanout_reset_n;
 
   logic [LANES-1:0][RECORD_WIDTH-1:0]     lane_outer_tdata;
   logic [LANES-1:0]                       lane_outer_tvalid;
@@ -120,13 +121,20 @@ module smj_engine
     .reset_n_out(cfg_reset_n)
   );
 
-  // the core reset fans out through registers placed near the logic they reset
+  // The core reset fans out through registers placed near the logic they reset. The fan-out enters reset a cycle
+  // after the synchronizer and leaves it with the synchronizer, so that the configuration slave, which reads the
+  // synchronizer, takes no core-domain access from the first cycle in which any core register is in reset.
   always_ff @(posedge clk) begin
-    lane_reset_n <= {LANES{core_reset_n}};
-    slice_reset_n <= {LANES{core_reset_n}};
-    merge_reset_n <= core_reset_n;
-    regs_reset_n <= core_reset_n;
-    slave_reset_n <= core_reset_n;
+    core_reset_held_n <= core_reset_n;
+  end
+
+  assign fanout_reset_n = core_reset_n | core_reset_held_n;
+
+  always_ff @(posedge clk) begin
+    lane_reset_n <= {LANES{fanout_reset_n}};
+    slice_reset_n <= {LANES{fanout_reset_n}};
+    merge_reset_n <= fanout_reset_n;
+    regs_reset_n <= fanout_reset_n;
   end
 
   // fabric stream slices
@@ -453,7 +461,7 @@ module smj_engine
   axil_slave u_axil_slave (
     .clk                 (cfg_clock),
     .rst_n               (cfg_reset_n),
-    .core_reset_n        (slave_reset_n),
+    .core_reset_n        (core_reset_n),
     .s_axil_awaddr       (s_axil_awaddr),
     .s_axil_awvalid      (s_axil_awvalid),
     .s_axil_awready      (s_axil_awready),
