@@ -15,7 +15,7 @@ lane_inputs_floorplan = $(LANE_DIR)/1_synth.odb flow/lane_floorplan.tcl flow/sca
 lane_inputs_pdn = $(LANE_DIR)/2_floorplan.odb flow/lane_pdn.tcl $(LANE_COMMON)
 lane_inputs_place = $(LANE_DIR)/3_pdn.odb $(LANE_SDC) flow/lane_place.tcl flow/scan_stitch.tcl flow/lane_picture.py \
   tools/tools.mk $(LANE_COMMON)
-lane_inputs_cts = $(LANE_DIR)/4_place.odb $(LANE_SDC) flow/lane_cts.tcl $(LANE_TIMING) tools/tools.mk $(LANE_COMMON)
+lane_inputs_cts = $(LANE_DIR)/4_place.odb $(LANE_SDC) flow/lane_cts.tcl flow/scan_order.tcl $(LANE_TIMING) tools/tools.mk $(LANE_COMMON)
 lane_inputs_route = $(LANE_DIR)/5_cts.odb $(LANE_SDC) $(LANE_SHIFT_SDC) flow/lane_route.tcl $(LANE_TIMING) tools/tools.mk \
   $(LANE_COMMON)
 lane_inputs_final = $(LANE_DIR)/6_route.odb $(LANE_SDC) flow/lane_final.tcl $(LANE_TIMING) $(LANE_COMMON)

@@ -107,6 +107,9 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
+# The chains were stitched by place, so most hops crossed between leaves and gated clocks and took hold buffers.
+source [file dirname [info script]]/scan_order.tcl
+
 # Port budgets follow the tree once the constraints are read again, on estimates of the tree's wires.
 estimate_parasitics -placement
 set ::clock_tree_built 1
