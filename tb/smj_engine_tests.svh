@@ -4,6 +4,15 @@
     $display("FIGURE %s %0d", name, value);
   endtask
 
+  function automatic string join_name(bit [1:0] kind);
+    case (kind)
+      JOIN_INNER:      return "inner";
+      JOIN_LEFT_OUTER: return "left outer";
+      JOIN_SEMI:       return "semi";
+      default:         return "anti";
+    endcase
+  endfunction
+
   function automatic int window_rate(int count);
     return int'((longint'(count) * 1000) / longint'(WINDOW));
   endfunction
@@ -598,13 +607,196 @@
     wait_lane_quiet(lane);
   endtask
 
+  // the worst latency over everything measured in the run, and the case that gave it
+  int    latency_worst;
+  string latency_worst_case;
+  int    latency_measured;
+
+  // Folds the figure that a lane's model has measured since the last call into the run's worst,
+  // and clears it for the next case.
+  function automatic int collect_latency(string name, int lane);
+    int samples;
+    samples = models[lane].latency_samples;
+    latency_measured += samples;
+    if (samples > 0 && models[lane].latency_max > latency_worst) begin
+      latency_worst = models[lane].latency_max;
+      latency_worst_case = $sformatf("%s, %s", name, models[lane].latency_worst_text);
+    end
+    models[lane].latency_max = 0;
+    models[lane].latency_samples = 0;
+    models[lane].latency_worst_text = "";
+    return samples;
+  endfunction
+
+  // A directed case whose records are taken in the given cycles, counted from 0, on an idle lane.
+  // Its figure is printed and checked on its own.
+  task automatic latency_case(string name, int lane, bit [1:0] kind, bit [63:0] outer_keys[$],
+                              int outer_cycles[$], bit [63:0] inner_keys[$], int inner_cycles[$]);
+    random_source rng;
+    int samples;
+    int figure;
+    rng = new(64'(seed) * 20 + 11);
+    foreach (outer_cycles[i])
+      outer_cycles[i]++;
+    foreach (inner_cycles[i])
+      inner_cycles[i]++;
+    models[lane].latency_on = 1;
+    void'(collect_latency("", lane));
+    send_timed(lane, timed_join(rng, kind, outer_keys, outer_cycles, inner_keys, inner_cycles));
+    figure = models[lane].latency_max;
+    samples = collect_latency(name, lane);
+    $display("latency case %s: %0d cycles over %0d tuples", name, figure, samples);
+    if (samples == 0)
+      fail($sformatf("latency case %s measured no tuple", name));
+    else if (figure > LATENCY_BOUND)
+      fail($sformatf("latency case %s: %0d cycles, above %0d", name, figure, LATENCY_BOUND));
+  endtask
+
+  // An unmatched tuple waits for the first inner record with a greater key or the inner tlast beat,
+  // which is taken long after the outer records, so that everything before it has settled in the
+  // lane. Outer records that give no tuple wait ahead of the tuple's own record.
+  task automatic latency_directed(int lane);
+    localparam bit [63:0] KEY = 64'h0000_7A31_0000_0040;
+    string counts[4];
+    counts = '{"no", "one", "two", "three"};
+    for (int waiting = 3; waiting >= 0; waiting--) begin
+      bit [63:0] outer_keys[$];
+      int outer_cycles[$];
+      outer_keys.delete();
+      outer_cycles.delete();
+      for (int i = 0; i <= waiting; i++) begin
+        outer_keys.push_back(i < waiting ? KEY : KEY + 1);
+        outer_cycles.push_back(i);
+      end
+      latency_case($sformatf("anti join, %s outer K matched ahead of K+1", counts[waiting]), lane, JOIN_ANTI,
+                   outer_keys, outer_cycles, '{KEY - 1, KEY}, '{0, 60});
+    end
+
+    // the first outer record meets its group while it loads
+    latency_case("inner join, two outer K-1 unmatched ahead of K", lane, JOIN_INNER,
+                 '{KEY - 2, KEY - 1, KEY - 1, KEY}, '{0, 1, 2, 3}, '{KEY - 2, KEY - 2, KEY - 2, KEY}, '{0, 1, 2, 60});
+    latency_case("inner join, one outer K-1 unmatched ahead of K", lane, JOIN_INNER,
+                 '{KEY - 2, KEY - 1, KEY}, '{0, 1, 2}, '{KEY - 2, KEY - 2, KEY - 2, KEY}, '{0, 1, 2, 60});
+
+    // inner groups to pass wait in the lane and its stream slice when the outer record comes
+    for (int kind = 0; kind < 2; kind++)
+      latency_case($sformatf("%s join, four inner groups to pass ahead of K+4", join_name(2'(kind))),
+                   lane, 2'(kind), '{KEY + 4}, '{30}, '{KEY, KEY + 1, KEY + 2, KEY + 3, KEY + 4}, '{0, 1, 2, 3, 4});
+  endtask
+
+  // Sorted keys drawn from a few values, so that equal keys repeat.
+  function automatic void sorted_keys(random_source rng, bit [63:0] base, int spread, int count,
+                                      ref bit [63:0] keys[$]);
+    keys.delete();
+    for (int i = 0; i < count; i++)
+      keys.push_back(base + 64'(rng.below(spread + 1)));
+    keys.sort();
+  endfunction
+
+  // A beat starts a burst after a long gap now and then, so that records and whole groups pile up in
+  // the stream slices, the input heads and the banks before the record that decides them comes.
+  function automatic int burst_gap(random_source rng, int percent);
+    return rng.chance(percent) ? rng.range(12, 48) : 0;
+  endfunction
+
+  function automatic join_spec stress_join(random_source rng, bit [1:0] kind);
+    join_spec spec;
+    bit [63:0] base;
+    bit [63:0] keys[$];
+    bit [63:0] own;
+    int waiting;
+    spec = new(rng, kind);
+    base = rng.chance(10) ? 64'd3 : rng.next() >> 8;
+    if (rng.chance(50)) begin
+      // both sides in bursts over a few keys
+      sorted_keys(rng, base, rng.range(0, 3), rng.range(1, 6), keys);
+      foreach (keys[i]) begin
+        spec.add(0, keys[i], 1);
+        spec.outer[i].gap = burst_gap(rng, 30);
+      end
+      sorted_keys(rng, base, rng.range(0, 4), rng.range(0, 9), keys);
+      foreach (keys[i]) begin
+        spec.add(1, keys[i], 1);
+        spec.inner[i].gap = burst_gap(rng, 30);
+      end
+    end
+    else begin
+      // Up to three outer records that give no tuple wait ahead of a tuple's own record, and
+      // groups to pass wait on the inner side. The inner record that decides them comes last.
+      waiting = rng.range(0, 3);
+      own = base + 64'd4;
+      spec.add(0, base + 64'd3, waiting);
+      spec.add(0, own, rng.range(1, 2));
+      if (rng.chance(30))
+        spec.add(0, own + 64'd1, 1);
+      for (int key = 0; key < 3; key++) begin
+        if (rng.chance(50))
+          spec.add(1, base + 64'(key), rng.range(1, 3));
+      end
+      if (kind == JOIN_ANTI)
+        spec.add(1, base + 64'd3, rng.range(1, 3));
+      if (kind != JOIN_ANTI || rng.chance(30))
+        spec.add(1, own, rng.range(1, 3));
+      foreach (spec.outer[i])
+        spec.outer[i].gap = i == 0 ? 0 : burst_gap(rng, 10);
+      foreach (spec.inner[i])
+        spec.inner[i].gap = i == 0 ? 0 : burst_gap(rng, 10);
+      if (spec.inner.size() > 0 && rng.chance(70))
+        spec.inner[spec.inner.size() - 1].gap = rng.range(20, 60);
+      else if (rng.chance(50))
+        spec.outer[0].gap = rng.range(20, 60);
+    end
+    // a separate end beat comes after a long gap now and then
+    spec.pause_percent = 30;
+    spec.pause_min = 12;
+    spec.pause_max = 48;
+    spec.close(0, rng.chance(30));
+    spec.close(1, rng.chance(30));
+    // each side of the next join starts after a gap, so that most joins find their lane settled
+    if (spec.outer.size() > 0 && rng.chance(80))
+      spec.outer[0].gap += rng.range(10, 40);
+    if (spec.inner.size() > 0 && rng.chance(80))
+      spec.inner[0].gap += rng.range(10, 40);
+    return spec;
+  endfunction
+
+  task automatic stress_lane(int lane, int joins);
+    random_source rng;
+    rng = new(64'(seed) * 20 + 64'(lane) + 300);
+    for (int n = 0; n < joins; n++)
+      send_join(lane, stress_join(rng, 2'(rng.below(4))));
+    wait_lane_quiet(lane);
+  endtask
+
+  // Many short joins of every type, on two lanes at a time with one on each result port, so that
+  // no other lane delays a measured tuple at the merge.
+  task automatic latency_stress();
+    int figure;
+    for (int lane = 0; lane < 4; lane++) begin
+      models[lane].latency_on = 1;
+      models[lane + 4].latency_on = 1;
+      fork
+        stress_lane(lane, 40);
+        stress_lane(lane + 4, 40);
+      join
+      for (int side = 0; side < 2; side++) begin
+        figure = models[lane + 4 * side].latency_max;
+        $display("latency stress on lane %0d: %0d cycles over %0d tuples, %s", lane + 4 * side, figure,
+                 models[lane + 4 * side].latency_samples, models[lane + 4 * side].latency_worst_text);
+        void'(collect_latency("stress", lane + 4 * side));
+      end
+    end
+  endtask
+
   task automatic test_latency();
     random_source rng;
     join_spec spec;
-    int worst;
     int samples;
     int replay_samples;
     watchdog_cycles = 40000;
+    latency_worst = 0;
+    latency_worst_case = "";
+    latency_measured = 0;
     set_ready(0, READY_ALWAYS);
     set_ready(1, READY_ALWAYS);
     models[1].latency_on = 1;
@@ -613,6 +805,8 @@
       latency_lane(1, 30);
       latency_lane(6, 30);
     join
+    void'(collect_latency("random joins", 1));
+    void'(collect_latency("random joins", 6));
 
     // review case R1, with an outer record that waits while its group loads with a pause
     // inside it, and one that arrives in the middle of a group being loaded
@@ -643,6 +837,7 @@
     spec.close(0, 0);
     send_join(2, spec);
     wait_lane_quiet(2);
+    replay_samples = collect_latency("review case R1", 2);
 
     // three unmatched outer records of an inner join wait ahead of a tuple's outer record, and the
     // inner record that decides them all arrives last
@@ -658,21 +853,17 @@
     spec.close(1, 0);
     send_join(0, spec);
     wait_lane_quiet(0);
+    void'(collect_latency("three unmatched outer records", 0));
 
-    worst = 0;
-    samples = 0;
-    foreach (models[lane]) begin
-      samples += models[lane].latency_samples;
-      if (models[lane].latency_max > worst) begin
-        worst = models[lane].latency_max;
-        $display("latency %0d: %s", worst, models[lane].latency_worst_text);
-      end
-    end
-    replay_samples = models[2].latency_samples;
-    print_figure("lane_latency_cycles", worst);
-    $display("latency: %0d tuples measured, %0d in the replay case, worst %0d", samples, replay_samples, worst);
-    if (worst > LATENCY_BOUND)
-      fail($sformatf("lane_latency_cycles %0d is above %0d", worst, LATENCY_BOUND));
+    latency_directed(3);
+    latency_stress();
+
+    samples = latency_measured;
+    print_figure("lane_latency_cycles", latency_worst);
+    $display("latency: %0d tuples measured, %0d in the replay case, worst %0d in %s", samples, replay_samples,
+             latency_worst, latency_worst_case);
+    if (latency_worst > LATENCY_BOUND)
+      fail($sformatf("lane_latency_cycles %0d is above %0d", latency_worst, LATENCY_BOUND));
     if (samples < 40 || replay_samples < 3)
       fail($sformatf("the latency run measured too few tuples: %0d, %0d in the replay case", samples, replay_samples));
     check_all_counters();
