@@ -54,6 +54,8 @@
       "+test=groups",
       "+test=latency",
       "+test=rate",
+      "+test=discards +seed=1",
+      "+test=discards +seed=2",
       "+test=backpressure",
       "+test=registers",
       "+test=counters",

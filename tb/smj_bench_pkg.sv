@@ -42,6 +42,8 @@ package smj_bench_pkg;
     bit        user;
     bit        last;
     int        gap;
+    // beats with tuser set and tlast clear that the partner lane must have taken on this side first
+    int        partner_discards;
   } stream_beat_t;
 
   class join_spec;

@@ -163,6 +163,11 @@ module smj_engine_tb;
   int           outer_records[LANES];
   int           inner_records[LANES];
 
+  // A lane may follow a partner lane's stream, offering a beat only once the partner has taken its
+  // discarded beats before it.
+  int           partner[LANES];
+  int           discards_taken[LANES][2];
+
   // result ports
   int           ready_mode[2];
   int           ready_percent[2];
@@ -174,6 +179,16 @@ module smj_engine_tb;
   int           lane_tuples[LANES];
   bit           fairness_on;
   int           last_served[LANES];
+
+  // beats of a lane as they leave, with the cycle of their first valid
+  typedef struct {
+    longint       cycle;
+    logic [196:0] beat;
+  } arrival_t;
+
+  bit           recording[LANES];
+  arrival_t     arrivals[LANES][$];
+  longint       first_take[LANES];
 
   // measurement windows, captured at exact cycles
   longint       window_begin;
@@ -277,6 +292,11 @@ module smj_engine_tb;
     return REGISTER_UNMAPPED;
   endfunction
 
+  // The partner's takes are counted earlier in the same edge, since lanes are driven in order.
+  function automatic bit partner_ready(int lane, bit inner_side, stream_beat_t beat);
+    return partner[lane] < 0 || discards_taken[partner[lane]][inner_side] >= beat.partner_discards;
+  endfunction
+
   // stream drivers and result monitors, all sampled on the rising edge
   task automatic drive_source(int lane, bit inner_side);
     bit taken;
@@ -305,6 +325,9 @@ module smj_engine_tb;
           outer_taken[lane]++;
           outer_records[lane] += !beat.user;
         end
+        discards_taken[lane][inner_side] += beat.user && !beat.last;
+        if (recording[lane] && first_take[lane] < 0)
+          first_take[lane] = cycle;
       end
     end
     if (source_junk) begin
@@ -323,7 +346,8 @@ module smj_engine_tb;
       return;
     end
     if (inner_side) begin
-      if (!inner_offering[lane] && !source_hold[lane] && inner_queue[lane].size() > 0) begin
+      if (!inner_offering[lane] && !source_hold[lane] && inner_queue[lane].size() > 0
+          && partner_ready(lane, 1, inner_queue[lane][0])) begin
         if (inner_queue[lane][0].gap > 0) begin
           inner_queue[lane][0].gap--;
         end
@@ -339,7 +363,8 @@ module smj_engine_tb;
       inner_tlast[lane] <= beat.last;
     end
     else begin
-      if (!outer_offering[lane] && !source_hold[lane] && outer_queue[lane].size() > 0) begin
+      if (!outer_offering[lane] && !source_hold[lane] && outer_queue[lane].size() > 0
+          && partner_ready(lane, 0, outer_queue[lane][0])) begin
         if (outer_queue[lane][0].gap > 0) begin
           outer_queue[lane][0].gap--;
         end
@@ -391,6 +416,8 @@ module smj_engine_tb;
             $display("cycle %0d: lane %0d result %s, valid since cycle %0d", cycle, lane,
                      beat_text(beat[191:0], beat[192], beat[196]), first_valid[port]);
           models[lane].observe(beat[191:0], beat[192], beat[196], first_valid[port], cycle);
+          if (recording[lane])
+            arrivals[lane].push_back('{first_valid[port], beat});
           if (!beat[196]) begin
             port_tuples[port]++;
             lane_tuples[lane]++;
@@ -1041,6 +1068,9 @@ module smj_engine_tb;
       inner_taken[lane] = 0;
       outer_records[lane] = 0;
       inner_records[lane] = 0;
+      partner[lane] = -1;
+      discards_taken[lane] = '{0, 0};
+      recording[lane] = 0;
       lane_tuples[lane] = 0;
       last_served[lane] = 0;
       config_copy[lane] = 0;
@@ -1074,6 +1104,7 @@ module smj_engine_tb;
       "groups":       test_groups();
       "latency":      test_latency();
       "rate":         test_rate();
+      "discards":     test_discards();
       "backpressure": test_backpressure();
       "registers":    test_registers();
       "counters":     test_counters();

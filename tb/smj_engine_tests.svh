@@ -921,6 +921,275 @@
     check_counters(5);
   endtask
 
+  // discarded beats
+
+  // Starts the lane's next join with recording of its results, and waits until they have all left.
+  task automatic record_join(int lane, join_spec spec);
+    wait_lane_quiet(lane);
+    source_hold[lane] = 1;
+    send_join(lane, spec);
+    arrivals[lane].delete();
+    first_take[lane] = -1;
+    recording[lane] = 1;
+    clk_sync();
+    source_hold[lane] = 0;
+    wait_lane_quiet(lane);
+    recording[lane] = 0;
+  endtask
+
+  // The tuples of one outer record are one replay, and follow at one a cycle.
+  task automatic check_replays(string name, int lane);
+    int record;
+    int first;
+    longint start;
+    start = first_take[lane];
+    record = 0;
+    first = 0;
+    for (int i = 1; i < arrivals[lane].size(); i++) begin
+      logic [196:0] beat;
+      logic [196:0] previous;
+      beat = arrivals[lane][i].beat;
+      previous = arrivals[lane][i - 1].beat;
+      if (beat[196] || previous[196] || beat[127:64] != previous[127:64]) begin
+        record++;
+        first = i;
+      end
+      else if (arrivals[lane][i].cycle != arrivals[lane][i - 1].cycle + 1) begin
+        fail($sformatf("%s: tuple %0d of outer record %0d valid in cycle %0d, expected %0d (cycles from the first beat taken)",
+                       name, i - first, record, arrivals[lane][i].cycle - start,
+                       arrivals[lane][i - 1].cycle + 1 - start));
+      end
+    end
+  endtask
+
+  // Inner records of key K in cycles 0 to 5, a discarded beat or a cycle without tvalid in cycle 6,
+  // then ten more records of K and one of K+1, as the lane takes them. Outer K and K come in cycles
+  // 4 and 5, so that the first outer record meets the group while it loads. The inner input stalls
+  // while the stored part replays, and the beats behind it wait in the stream slice.
+  task automatic replay_past_discard(int lane, bit [1:0] kind, bit idle);
+    localparam bit [63:0] KEY = 64'h0000_0D15_CA7D_0000;
+    random_source rng;
+    join_spec spec;
+    string name;
+    rng = new(64'(seed) * 70 + 64'(kind) * 2 + 64'(idle));
+    spec = new(rng, kind);
+    spec.add(1, KEY, 6);
+    if (!idle)
+      spec.add_discard(1);
+    spec.add(1, KEY, 10);
+    if (idle)
+      spec.inner[6].gap = 1;
+    spec.add(1, KEY + 1, 1);
+    spec.close(1, 0);
+    spec.add(0, KEY, 2);
+    spec.outer[0].gap = 4;
+    spec.close(0, 0);
+    if (idle)
+      name = $sformatf("%s join, a cycle without tvalid in inner cycle 6", join_name(kind));
+    else
+      name = $sformatf("%s join, a discarded beat in inner cycle 6", join_name(kind));
+    record_join(lane, spec);
+    if (arrivals[lane].size() != 33)
+      fail($sformatf("%s: %0d beats, expected 32 tuples and the end beat", name, arrivals[lane].size()));
+    else
+      $display("%s: tuples of the first outer record in cycles %0d to %0d, tuple 6 in cycle %0d", name,
+               arrivals[lane][0].cycle - first_take[lane], arrivals[lane][15].cycle - first_take[lane],
+               arrivals[lane][6].cycle - first_take[lane]);
+    check_replays(name, lane);
+  endtask
+
+  // Builds a join with discarded beats among its records, and the same join with a cycle without
+  // tvalid in each of their places. The second follows the first's takes, so that its idle cycle
+  // falls in the cycle in which the first's discarded beat is taken even when the port stalls.
+  task automatic discard_pair(random_source rng, join_spec base, int percent, int partner_lane,
+                              output join_spec with_beats, output join_spec with_idle);
+    stream_beat_t beats[$];
+    stream_beat_t beat;
+    int count;
+    with_beats = new(rng, base.join_type);
+    with_idle = new(rng, base.join_type);
+    for (int side = 0; side < 2; side++) begin
+      beats = side == 1 ? base.inner : base.outer;
+      count = discards_taken[partner_lane][side];
+      foreach (beats[i]) begin
+        for (int n = 0; i > 0 && n < 3 && rng.chance(percent); n++) begin
+          beat.key = rng.next();
+          beat.row = rng.next();
+          beat.user = 1;
+          beat.last = 0;
+          beat.gap = rng.chance(20) ? rng.range(1, 3) : 0;
+          beat.partner_discards = 0;
+          with_beats.push(side == 1, beat);
+          count++;
+        end
+        beat = beats[i];
+        with_beats.push(side == 1, beat);
+        beat.partner_discards = count;
+        with_idle.push(side == 1, beat);
+      end
+    end
+  endtask
+
+  function automatic string arrival_text(arrival_t arrival);
+    return beat_text(arrival.beat[191:0], arrival.beat[192], arrival.beat[196]);
+  endfunction
+
+  // Lane a gets the join with discarded beats and lane b the one with idle cycles, both starting in
+  // one cycle. Every tuple and end beat must leave in the same cycle of the join.
+  task automatic discard_differential(int a, int b, join_spec base, int percent, random_source rng);
+    join_spec with_beats;
+    join_spec with_idle;
+    wait_lane_quiet(a);
+    wait_lane_quiet(b);
+    source_hold[a] = 1;
+    source_hold[b] = 1;
+    discard_pair(rng, base, percent, a, with_beats, with_idle);
+    send_join(a, with_beats);
+    send_join(b, with_idle);
+    foreach (arrivals[lane]) begin
+      arrivals[lane].delete();
+      first_take[lane] = -1;
+    end
+    recording[a] = 1;
+    recording[b] = 1;
+    partner[b] = a;
+    clk_sync();
+    source_hold[a] = 0;
+    source_hold[b] = 0;
+    wait_lane_quiet(a);
+    wait_lane_quiet(b);
+    recording[a] = 0;
+    recording[b] = 0;
+    partner[b] = -1;
+    if (first_take[a] != first_take[b])
+      fail($sformatf("lanes %0d and %0d took the first beat of a join in cycles %0d and %0d", a, b, first_take[a],
+                     first_take[b]));
+    for (int i = 0; i < arrivals[a].size() || i < arrivals[b].size(); i++) begin
+      if (i >= arrivals[a].size() || i >= arrivals[b].size()) begin
+        fail($sformatf("%s join: lane %0d with discarded beats gave %0d beats, lane %0d with idle cycles %0d",
+                       join_name(base.join_type), a, arrivals[a].size(), b, arrivals[b].size()));
+        break;
+      end
+      if (arrivals[a][i].cycle - first_take[a] != arrivals[b][i].cycle - first_take[b]
+          || arrivals[a][i].beat[192:0] !== arrivals[b][i].beat[192:0]
+          || arrivals[a][i].beat[196] !== arrivals[b][i].beat[196]) begin
+        fail($sformatf("%s join: beat %0d, %s, left lane %0d with discarded beats in cycle %0d, lane %0d with idle cycles in cycle %0d",
+                       join_name(base.join_type), i, arrival_text(arrivals[a][i]), a,
+                       arrivals[a][i].cycle - first_take[a], b, arrivals[b][i].cycle - first_take[b]));
+        break;
+      end
+    end
+  endtask
+
+  // Once a side has ended, its input takes at most two beats of the next join before the join's end
+  // beat is queued, discarded beats included. The next join offers many of them at once.
+  task automatic closed_lane_discards(int lane, int variant);
+    localparam bit [63:0] KEY = 64'h0000_0000_00C1_05ED;
+    random_source rng;
+    join_spec first;
+    join_spec second;
+    int outer_base;
+    int inner_base;
+    int early[2];
+    int port;
+    string name;
+    rng = new(64'(seed) * 80 + 64'(lane) * 4 + 64'(variant));
+    first = new(rng, JOIN_INNER);
+    second = new(rng, JOIN_INNER);
+    port = lane / 4;
+    case (variant)
+      0: begin
+        name = "outer side ended, inner side open";
+        first.add(0, KEY, 1);
+        first.close(0, 0);
+        first.add(1, KEY - 1, 1);
+        first.add(1, KEY, 1);
+        first.inner[1].gap = 150;
+        first.close(1, 0);
+      end
+      1: begin
+        name = "inner side ended, outer side open";
+        first.add(1, KEY, 1);
+        first.close(1, 0);
+        first.add(0, KEY, 1);
+        first.add(0, KEY + 1, 1);
+        first.outer[1].gap = 150;
+        first.close(0, 0);
+      end
+      default: begin
+        // the end beat waits behind tuples that a stalled result port holds back
+        name = "both sides ended, result port stalled";
+        first.add(1, KEY, 8);
+        first.add(1, KEY + 1, 1);
+        first.close(1, 0);
+        first.add(0, KEY, 3);
+        first.close(0, 0);
+      end
+    endcase
+    for (int n = 0; n < 30; n++) begin
+      second.add_discard(0);
+      second.add_discard(1);
+    end
+    second.add(0, KEY + 5, 1);
+    second.add(1, KEY + 5, 1);
+    second.close(0, 0);
+    second.close(1, 0);
+
+    wait_lane_quiet(lane);
+    if (variant == 2)
+      set_ready(port, READY_HELD);
+    outer_base = outer_taken[lane] + first.outer.size();
+    inner_base = inner_taken[lane] + first.inner.size();
+    early = '{0, 0};
+    send_join(lane, first);
+    send_join(lane, second);
+    for (int waited = 0; waited < 200; waited++) begin
+      clk_sync();
+      if (outer_taken[lane] - outer_base > early[0])
+        early[0] = outer_taken[lane] - outer_base;
+      if (inner_taken[lane] - inner_base > early[1])
+        early[1] = inner_taken[lane] - inner_base;
+      if (variant == 0 && inner_taken[lane] >= inner_base || variant == 1 && outer_taken[lane] >= outer_base)
+        break;
+    end
+    $display("next join while %s: %0d outer and %0d inner beats taken early", name, early[0], early[1]);
+    if (variant == 2 && (outer_taken[lane] < outer_base || inner_taken[lane] < inner_base))
+      fail($sformatf("%s: the join's own beats were not all taken while the port stalled", name));
+    if (early[0] > 2 || early[1] > 2)
+      fail($sformatf("%s: %0d outer and %0d inner beats of the next join taken before the end beat was queued",
+                     name, early[0], early[1]));
+    set_ready(port, READY_ALWAYS);
+    wait_lane_quiet(lane);
+  endtask
+
+  task automatic test_discards();
+    random_source rng;
+    join_spec base;
+    bit [1:0] kind;
+    watchdog_cycles = 40000;
+    rng = new(64'(seed) * 70 + 1);
+    set_ready(0, READY_ALWAYS);
+    set_ready(1, READY_ALWAYS);
+
+    replay_past_discard(0, JOIN_INNER, 1);
+    replay_past_discard(0, JOIN_INNER, 0);
+    replay_past_discard(0, JOIN_LEFT_OUTER, 1);
+    replay_past_discard(0, JOIN_LEFT_OUTER, 0);
+
+    // the same joins on a lane of each port, in every join type
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int n = 0; n < 12; n++) begin
+        kind = 2'(rng.below(4));
+        base = random_join(rng, kind, rng.range(1, 6), 3, 10, 10, 3, 0);
+        discard_differential(lane, lane + 4, base, rng.range(5, 30), rng);
+      end
+    end
+
+    for (int variant = 0; variant < 3; variant++)
+      closed_lane_discards(variant * 3 % LANES, variant);
+    check_all_counters();
+  endtask
+
   // review case R2, with one result port stalled for a long time while the other runs
   task automatic test_backpressure();
     int beats_before[2];

@@ -6,8 +6,8 @@ BENCH_SOURCES = $(shell cat rtl/rtl.f tb/cells.f tb/bench.f | grep -v '^+') tb/s
 BENCH_PERIOD := +period_ns=1.111
 BENCH_SIMULATOR_DIR := $(BENCH_DIR)/$(BENCH_SIMULATOR_NAME)
 
-BENCH_RUNS := workload joins-1 joins-2 joins-3 groups latency rate backpressure registers counters \
-	resets-1 resets-2
+BENCH_RUNS := workload joins-1 joins-2 joins-3 groups latency rate discards-1 discards-2 backpressure registers \
+	counters resets-1 resets-2
 
 bench_plusargs_workload := +test=workload
 bench_plusargs_joins-1 := +test=joins +seed=1
@@ -16,6 +16,8 @@ bench_plusargs_joins-3 := +test=joins +seed=3
 bench_plusargs_groups := +test=groups
 bench_plusargs_latency := +test=latency
 bench_plusargs_rate := +test=rate
+bench_plusargs_discards-1 := +test=discards +seed=1
+bench_plusargs_discards-2 := +test=discards +seed=2
 bench_plusargs_backpressure := +test=backpressure
 bench_plusargs_registers := +test=registers
 bench_plusargs_counters := +test=counters
