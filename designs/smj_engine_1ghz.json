@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=counters",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=2 +verilator+rand+reset+1"
+      "+test=resets +seed=2 +verilator+rand+reset+1",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/interface.rst",

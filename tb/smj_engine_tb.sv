@@ -234,6 +234,16 @@ module smj_engine_tb;
   logic [1:0]   seen_rresp;
   logic [31:0]  seen_rdata;
 
+  // the address of the write in progress, which the data channel does not carry
+  bit [11:0]    write_target;
+
+  // cycles of the last access's handshakes, as the monitor saw them
+  longint       address_taken;
+  longint       data_taken;
+  longint       write_answered;
+  longint       read_taken;
+  longint       read_answered;
+
   function automatic void fail(string message);
     report_error(message);
   endfunction
@@ -533,6 +543,63 @@ module smj_engine_tb;
     cycle <= cycle + 1;
   end
 
+  // COMMAND, STATUS, the counter words and LANE_STATUS are behind the core reset
+  function automatic bit core_register(bit [11:0] address);
+    int lane;
+    int word;
+    int kind;
+    kind = register_kind(address, lane, word);
+    return kind == REGISTER_LANE_STATUS || kind == REGISTER_COMMAND || kind == REGISTER_STATUS
+           || kind == REGISTER_SHADOW;
+  endfunction
+
+  // The core domain is in reset from the cycle in which the reset has acted to the first cycle in
+  // which every tready is high again. A tready that the clk monitor has not yet seen high is read
+  // here, since both monitors may run at one edge in either order. A tready later than the eighth
+  // cycle is reported by the clk monitor and ends the reset here.
+  function automatic bit core_closed();
+    logic [15:0] ready_bits;
+    if (core_fall < 0 || cycle < core_fall + 5)
+      return 0;
+    if (core_rise < 0)
+      return 1;
+    if (cycle > core_rise + 8)
+      return 0;
+    ready_bits = {inner_tready, outer_tready};
+    for (int i = 0; i < 2 * LANES; i++) begin
+      if (tready_first_high[i] < 0 && ready_bits[i] !== 1'b1)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic check_core_access();
+    bit closed;
+    closed = core_closed();
+    if (s_axil_awvalid && s_axil_awready === 1'b1) begin
+      address_taken = cycle;
+      if (closed && core_register(s_axil_awaddr))
+        fail($sformatf("the address of a write to %03h was taken %0d cycles after rst_n fell, before every tready was high again",
+                       s_axil_awaddr, cycle - core_fall));
+    end
+    if (s_axil_wvalid && s_axil_wready === 1'b1) begin
+      data_taken = cycle;
+      if (closed && core_register(write_target))
+        fail($sformatf("the data of a write to %03h was taken %0d cycles after rst_n fell, before every tready was high again",
+                       write_target, cycle - core_fall));
+    end
+    if (s_axil_arvalid && s_axil_arready === 1'b1) begin
+      read_taken = cycle;
+      if (closed && core_register(s_axil_araddr))
+        fail($sformatf("a read of %03h was taken %0d cycles after rst_n fell, before every tready was high again",
+                       s_axil_araddr, cycle - core_fall));
+    end
+    if (s_axil_bvalid === 1'b1 && s_axil_bready)
+      write_answered = cycle;
+    if (s_axil_rvalid === 1'b1 && s_axil_rready)
+      read_answered = cycle;
+  endtask
+
   // AXI4-Lite monitor on cfg_clk
   task automatic check_cfg_reset();
     if (cfg_rst_n === 1'b0 && cfg_seen_high) begin
@@ -599,6 +666,7 @@ module smj_engine_tb;
       r_waiting = s_axil_rvalid === 1'b1 && !s_axil_rready;
       b_held = s_axil_bresp;
       r_held = {s_axil_rresp, s_axil_rdata};
+      check_core_access();
     end
     cfg_cycle <= cfg_cycle + 1;
   end
@@ -679,6 +747,7 @@ module smj_engine_tb;
     int waited;
     axi_acquire();
     cfg_sync();
+    write_target = address;
     if (order < 0)
       order = axi_rng.below(3);
     address_delay = order == 2 ? axi_rng.range(1, 3) : 0;
@@ -807,6 +876,7 @@ module smj_engine_tb;
     bit write_done;
     bit read_done;
     int waited;
+    write_target = write_address;
     s_axil_awvalid = write;
     s_axil_awaddr = write_address;
     s_axil_wvalid = write;
@@ -1050,6 +1120,12 @@ module smj_engine_tb;
     reads_answered = 0;
     b_waiting = 0;
     r_waiting = 0;
+    write_target = '0;
+    address_taken = -1;
+    data_taken = -1;
+    write_answered = -1;
+    read_taken = -1;
+    read_answered = -1;
     error_count = 0;
     for (int port = 0; port < 2; port++) begin
       ready_mode[port] = READY_ALWAYS;
@@ -1109,6 +1185,7 @@ module smj_engine_tb;
       "registers":    test_registers();
       "counters":     test_counters();
       "resets":       test_resets();
+      "reset_access": test_reset_access();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

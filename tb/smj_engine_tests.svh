@@ -1596,13 +1596,20 @@
                      read_response));
   endtask
 
-  // accesses during a core reset read the lanes' reset values
+  // A CONFIG read completes during the core reset. LANE_STATUS and a counter word wait for its end,
+  // by when the new joins may have made lanes busy.
   task automatic read_in_core_reset();
-    expect_register(12'h004, 32'h0);
-    expect_register(lane_base(2) + 12'h14, 32'h0);
+    logic [31:0] data;
+    logic [1:0] response;
     expect_register(lane_base(6), {30'd0, config_copy[6]});
     if (rst_n !== 1'b0)
-      fail("the reads during the core reset ended after it");
+      fail("the CONFIG read during the core reset ended after it");
+    axi_read(12'h004, data, response);
+    if (!axi_aborted && (response !== OKAY || data[31:16] !== 16'd0 || data[7:0] !== 8'd0))
+      fail($sformatf("LANE_STATUS read %08h %b after the core reset, expected no overflow", data, response));
+    if (rst_n !== 1'b1)
+      fail("LANE_STATUS was answered during the core reset");
+    expect_register(lane_base(2) + 12'h14, 32'h0);
   endtask
 
   task automatic check_configs();
@@ -1632,6 +1639,7 @@
 
     axi_acquire();
     cfg_sync();
+    write_target = lane_base(1);
     s_axil_awvalid = 1;
     s_axil_awaddr = lane_base(1);
     s_axil_wvalid = 1;
@@ -1814,6 +1822,157 @@
     cfg_rst_n = 1;
     repeat (12)
       clk_sync();
+  endtask
+
+  // Registers behind the core reset during a long core reset alone. An access to one of them is
+  // presented 15 cycles after rst_n falls, and is taken only once every tready is high again.
+
+  task automatic start_core_reset(int cycles, int offset);
+    int acted;
+    acted = core_resets_acted;
+    fork
+      pulse_core_reset(cycles);
+    join_none
+    wait (core_resets_acted != acted);
+    while (cycle < core_fall + longint'(offset))
+      clk_sync();
+  endtask
+
+  function automatic longint tready_rise();
+    longint rise;
+    rise = -1;
+    foreach (tready_first_high[i])
+      rise = tready_first_high[i] > rise ? tready_first_high[i] : rise;
+    return rise;
+  endfunction
+
+  task automatic end_core_reset();
+    wait (rst_n === 1'b1);
+    repeat (12)
+      clk_sync();
+  endtask
+
+  task automatic report_write(string name);
+    $display("%s, cycles from the fall of rst_n: address taken %0d, data taken %0d, answered %0d, rst_n rose %0d, tready rose %0d",
+             name, address_taken - core_fall, data_taken - core_fall,
+             write_answered - core_fall, core_rise - core_fall, tready_rise() - core_fall);
+  endtask
+
+  task automatic report_read(string name);
+    $display("%s, cycles from the fall of rst_n: taken %0d, answered %0d, rst_n rose %0d, tready rose %0d",
+             name, read_taken - core_fall, read_answered - core_fall,
+             core_rise - core_fall, tready_rise() - core_fall);
+  endtask
+
+  task automatic shadow_write_in_reset(int order);
+    logic [1:0] response;
+    string name;
+    name = $sformatf("MATCH_LO write of lane 2 in the core reset, order %0d", order);
+    start_core_reset(77, 15);
+    axi_write(12'h18C, 32'h09F9_5FEC, 4'hF, response, order);
+    end_core_reset();
+    report_write(name);
+    if (response !== OKAY)
+      fail($sformatf("%s responded %b", name, response));
+    expect_register(12'h18C, 32'h09F9_5FEC);
+  endtask
+
+  task automatic read_in_reset(string name, bit [11:0] address);
+    logic [31:0] data;
+    logic [1:0] response;
+    start_core_reset(77, 15);
+    axi_read(address, data, response);
+    end_core_reset();
+    report_read(name);
+    if (response !== OKAY || data !== 32'd0)
+      fail($sformatf("%s read %08h %b", name, data, response));
+  endtask
+
+  // An anti join whose outer records are taken one a cycle from the end of the reset shows when
+  // the command acted, in the outer counter.
+  task automatic command_in_reset(bit [3:0] bits);
+    localparam int RECORDS = 300;
+    localparam int LANE = 1;
+    random_source rng;
+    join_spec spec;
+    logic [1:0] response;
+    logic [31:0] low;
+    logic [31:0] high;
+    int base;
+    int answered;
+    string name;
+    if (bits == SNAPSHOT)
+      name = "SNAPSHOT in the core reset";
+    else
+      name = "CLEAR_COUNTERS in the core reset";
+    rng = new(64'(seed) * 95 + 64'(bits));
+    set_config(LANE, JOIN_ANTI);
+    wait_lane_quiet(LANE);
+    spec = new(rng, JOIN_ANTI);
+    spec.add(1, 7, 1);
+    spec.add(1, 8, 1);
+    spec.close(1, 0);
+    spec.add(0, 7, RECORDS);
+    spec.close(0, 0);
+    start_core_reset(77, 15);
+    push_join(LANE, spec);
+    base = outer_records[LANE];
+    axi_write(lane_base(LANE) + 12'h04, {28'd0, bits}, 4'hF, response, 0, 0);
+    answered = outer_records[LANE] - base;
+    end_core_reset();
+    report_write(name);
+    if (response !== OKAY)
+      fail($sformatf("%s responded %b", name, response));
+    if (bits != SNAPSHOT) begin
+      wait_lane_quiet(LANE);
+      axi_write(lane_base(LANE) + 12'h04, {28'd0, SNAPSHOT}, 4'hF, response, 0, 0);
+    end
+    axi_read(lane_base(LANE) + 12'h14, low, response);
+    axi_read(lane_base(LANE) + 12'h18, high, response);
+
+    $display("%s: outer count %0d, with %0d of %0d records taken by its response", name, {high, low}, answered,
+             RECORDS);
+
+    // a clear loses the count of its own cycle
+    if (bits == SNAPSHOT && ({high, low} == 0 || {high, low} > answered)
+        || bits != SNAPSHOT && ({high, low} >= RECORDS || {high, low} < RECORDS - answered - 1))
+      fail($sformatf("%s did not act after the reset", name));
+    wait_lane_quiet(LANE);
+    write_register(lane_base(LANE) + 12'h04, {28'd0, CLEAR_COUNTERS});
+  endtask
+
+  // ID and CONFIG are not behind the core reset, so their accesses complete during it. The reset is
+  // longer here, to hold them all.
+  task automatic config_in_reset();
+    logic [1:0] response;
+    start_core_reset(300, 15);
+    expect_register(12'h000, ENGINE_ID);
+    for (int order = 0; order < 3; order++) begin
+      axi_write(lane_base(7), 32'(order + 1), 4'hF, response, order);
+      if (response !== OKAY)
+        fail($sformatf("CONFIG write in the core reset, order %0d, responded %b", order, response));
+      expect_register(lane_base(7), 32'(order + 1));
+    end
+    if (rst_n !== 1'b0)
+      fail("the ID and CONFIG accesses in the core reset ended after it");
+    end_core_reset();
+    set_config(7, JOIN_INNER);
+  endtask
+
+  task automatic test_reset_access();
+    watchdog_cycles = 20000;
+    set_ready(0, READY_ALWAYS);
+    set_ready(1, READY_ALWAYS);
+    for (int order = 0; order < 3; order++)
+      shadow_write_in_reset(order);
+    read_in_reset("STATUS read of lane 5 in the core reset", lane_base(5) + 12'h08);
+    read_in_reset("INNER_HI read of lane 2 in the core reset", lane_base(2) + 12'h20);
+    read_in_reset("LANE_STATUS read in the core reset", 12'h004);
+    command_in_reset(SNAPSHOT);
+    command_in_reset(CLEAR_COUNTERS);
+    config_in_reset();
+    wait_all_quiet();
+    check_all_counters();
   endtask
 
   task automatic test_resets();
