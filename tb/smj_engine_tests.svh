@@ -705,16 +705,23 @@
     bit [63:0] keys[$];
     bit [63:0] own;
     int waiting;
+    int spread;
+    int count;
     spec = new(rng, kind);
     base = rng.chance(10) ? 64'd3 : rng.next() >> 8;
     if (rng.chance(50)) begin
-      // both sides in bursts over a few keys
-      sorted_keys(rng, base, rng.range(0, 3), rng.range(1, 6), keys);
+      // Both sides in bursts over a few keys. Each draw is a statement of its own, since
+      // simulators order the arguments of a call differently.
+      spread = rng.range(0, 3);
+      count = rng.range(1, 6);
+      sorted_keys(rng, base, spread, count, keys);
       foreach (keys[i]) begin
         spec.add(0, keys[i], 1);
         spec.outer[i].gap = burst_gap(rng, 30);
       end
-      sorted_keys(rng, base, rng.range(0, 4), rng.range(0, 9), keys);
+      spread = rng.range(0, 4);
+      count = rng.range(0, 9);
+      sorted_keys(rng, base, spread, count, keys);
       foreach (keys[i]) begin
         spec.add(1, keys[i], 1);
         spec.inner[i].gap = burst_gap(rng, 30);
