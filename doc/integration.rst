@@ -262,10 +262,12 @@ resets low together for 8 ``cfg_clk`` cycles covers both minimums. They may
 then be released in either order. The stream ``tready`` outputs rise at the
 earliest after the fourth rising edge of ``clk`` that follows the rise of
 ``rst_n``, and at the latest after the eighth. The fabric may present beats
-before that, since none is taken while ``tready`` is low. An AXI4-Lite access
-during a core reset completes normally, but a command written then may be lost,
-so software writes no ``COMMAND`` and no counter word until 8 ``clk`` cycles
-after ``rst_n`` has risen.
+before that, since none is taken while ``tready`` is low. During a core reset
+the engine holds each access to ``LANE_STATUS`` and to a lane's ``COMMAND``,
+``STATUS`` and counter words at the port and takes it once the reset has ended,
+so software need not wait for the end of the reset. ``ID`` and ``CONFIG`` stay
+accessible. A command or counter word write taken just before a core reset may
+be lost.
 
 A reset of ``rst_n`` alone discards every record, tuple and end beat in the
 engine and clears the counters, shadows and halts. The configuration registers keep

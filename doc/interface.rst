@@ -67,9 +67,13 @@ clears the counters, shadows and halts. The configuration registers keep their
 values. While the core domain is in reset, every ``outer_tready``,
 ``inner_tready`` and ``res*_tvalid`` is low. ``*_tready`` rises at the earliest
 after the fourth rising edge of ``clk`` that follows the rise of ``rst_n``, and
-at the latest after the eighth. AXI4-Lite accesses during a core reset complete
-normally and read the lanes' reset values. A command written during a core
-reset may be lost.
+at the latest after the eighth. While the core domain is in reset, the
+AXI4-Lite slave takes no access to ``LANE_STATUS`` or to a lane's ``COMMAND``,
+``STATUS`` or counter words. Such an access waits at the port, is taken on the
+fifth to the seventh rising edge of ``clk`` that follows the rise of ``rst_n``,
+and then acts as any other. Accesses to ``ID`` and ``CONFIG`` go on during the
+reset. An access to one of the core-domain registers that was taken before the
+core domain entered its reset may or may not act.
 
 A reset of ``cfg_rst_n`` alone returns the configuration registers to their
 reset values and ends any AXI4-Lite transaction in progress without a
@@ -207,22 +211,26 @@ Rate and latency
 ----------------
 
 Without backpressure, a lane takes one record or queues one tuple in each
-cycle, and the engine gives up to two tuples a cycle. The lane's result FIFO
-holds ``RESULT_FIFO_DEPTH`` tuples, ten in this build (four to ten accepted).
+cycle, and the engine gives up to two tuples a cycle. Once a lane input has
+taken a beat of a join, a later beat of that join with ``tuser`` set and
+``tlast`` clear is discarded in the engine's stream slice and costs the lane no
+cycle, unless the lane is halted. The lane's result FIFO holds
+``RESULT_FIFO_DEPTH`` tuples, ten in this build (four to ten accepted).
 
 Latency is counted for each tuple whose lane has no earlier tuple or end beat
 on its way to the result port when the last record that decides the tuple is
 taken at the engine's port, from the cycle in which that record is taken to the
 cycle in which the tuple is valid at a result port, with the result port always
-ready. It is at most 10 cycles. The deciding records of a tuple are its outer
-record and, for a matched tuple, its inner record, or for an unmatched tuple
-the first inner record with a greater key or the inner side's ``tlast`` beat. A
-semi tuple is decided by the first inner record of equal key. Because a lane's
-tuples leave in order, the records that decide every earlier tuple of the lane
-also decide a tuple. In particular, the tuples of a second outer record of one
-key follow every tuple of the first, so they wait for the record that ends the
-inner group (the first inner record with a greater key or the inner side's
-``tlast`` beat). Later tuples of one replay follow at one a cycle.
+ready and no beat of another lane waiting at the merge. It is at most 10
+cycles. The deciding records of a tuple are its outer record and, for a matched
+tuple, its inner record, or for an unmatched tuple the first inner record with
+a greater key or the inner side's ``tlast`` beat. A semi tuple is decided by
+the first inner record of equal key. Because a lane's tuples leave in order,
+the records that decide every earlier tuple of the lane also decide a tuple. In
+particular, the tuples of a second outer record of one key follow every tuple
+of the first, so they wait for the record that ends the inner group (the first
+inner record with a greater key or the inner side's ``tlast`` beat). Later
+tuples of one replay follow at one a cycle.
 
 Result merge
 ------------

@@ -87,9 +87,12 @@ reset pin.
      - ``core_clk``, synchronous
      - 2 ``clk`` cycles
 
-The core reset reaches a lane's ``rst_n`` pin three ``clk`` edges after
-``rst_n`` falls at the port, through the two synchronizer stages and the fan-out
-register. The minimum of 8 cycles covers that path, the lane's own two cycles
+The core reset reaches a lane's ``rst_n`` pin four ``clk`` edges after
+``rst_n`` falls at the port, through the two synchronizer stages, a hold
+register and the fan-out register, and leaves it three edges after ``rst_n``
+rises. The fan-out enters reset a cycle after the synchronizer, so that the
+AXI4-Lite slave, which reads the synchronizer, takes no access to a core-domain
+register from the first cycle in which any core register is in reset. The minimum of 8 cycles covers that path, the lane's own two cycles
 and a cycle that an asynchronous edge can lose in the synchronizer, with margin.
 The configuration reset has the two synchronizer stages alone. What a reset of
 one domain alone does at the ports is given in the interface specification,
@@ -160,7 +163,11 @@ Heads
 Each input stream has a head register and one skid entry behind it. ``tready``
 is a register that is high only while the skid entry is empty, so a beat taken
 while the head is busy always finds the entry free. A beat with ``tuser`` and
-without ``tlast`` is taken and dropped at the port. A beat with ``tuser`` and
+without ``tlast`` is taken and dropped at the port. The engine's input slices
+drop such a beat themselves once the lane has taken a beat of its join, unless
+the lane is halted, so that it leaves the lane's head no empty cycle. A slice
+stores every beat from the end of a join until the lane takes the first beat of
+the next, so that those beats count in its two entries. A beat with ``tuser`` and
 ``tlast`` reaches the head as an end marker without a record. After a side's
 ``tlast`` beat has been taken, that input stays closed until the end beat of the
 join is issued. A halt drops ``tready`` in the cycle after it is detected, and
@@ -272,8 +279,8 @@ Engine top
      - registers
    * - ``stream_slice`` (sixteen)
      - two-entry register slice with registered ``tready``, one for each
-       fabric stream
-     - 4,208
+       fabric stream, and a flag of the lane's open join
+     - 4,224
    * - ``result_merge``
      - a two-entry transit slice for each lane at the merge, a round-robin
        grant and a merge register for each port, and a two-entry output
@@ -281,17 +288,17 @@ Engine top
      - 4,316
    * - ``axil_slave``
      - one AXI4-Lite access at a time, write first, address and data in
-       either order
-     - 78
+       either order, accesses to core-domain registers held during a core reset
+     - 79
    * - ``engine_regs``
      - address decode, ``CONFIG`` registers, command levels in the
        configuration domain and their edge detectors in the core domain,
        shadow access
      - 208
    * - core reset fan-out
-     - one register for each lane, for each lane's stream slices, for the
-       merge and for the edge detectors
-     - 18
+     - a hold register, and one register for each lane, for each lane's stream
+       slices, for the merge and for the edge detectors
+     - 19
    * - ``reset_sync`` (two), ``clock_mux``
      - reset synchronizers and the configuration clock multiplexer
      - 4
@@ -343,21 +350,50 @@ Latency and throughput
      -
      - 7
 
-The table counts a tuple decided by its outer record against a stored group,
-and the live join, in which the inner record is written and its tuple issued in
-the same cycle. A tuple decided by an inner record that starts a group takes 8
-cycles, because the compare reads the group registers that the inner head loads.
-The compare retires one complete group a cycle, so each complete group that the
-outer key must pass first adds a cycle, and with two banks this count gives 9 at
-most. A loading group retires in the cycle in which the inner head completes it,
-and the outer head is decided against that inner head in the same cycle, so
-outer records that wait for the end of a group are decided one a cycle from
-then. The lane's head and skid entry and the fabric slice hold at most three
-such records ahead of a tuple's own outer record, which gives 10 at most. The
-bench figure ``lane_latency_cycles`` measures the latency.
+The table counts a tuple decided in the cycle in which its last deciding record
+reaches the lane's head. In one cycle the compare retires every group below the
+outer key that is full or closes in that cycle, both banks together, and
+decides the outer record against what follows them. That is the newer group's
+key, or the inner head, which opens a group in the same cycle, or the end of
+the inner side. A match on the opening head takes tuple 0 from the head and goes
+on as a live join. A match on the newer of two stored groups waits one cycle,
+because a replay reads the oldest group's registers. Every inner record is
+still grouped, so the overflow halt sees each one. The arrangements below add
+cycles to the 7 of the table.
 
-A lane takes one record or issues one tuple in each cycle. Every decision cycle
-pops an outer record, retires a group or issues tuple 0 of a replay, and the
+.. list-table::
+   :header-rows: 1
+
+   * - arrangement ahead of the deciding record
+     - added cycles
+     - latency
+   * - nothing
+     - 0
+     - 7
+   * - the outer record matches the newer of two stored groups
+     - 1
+     - 8
+   * - three outer records that give no tuple wait for the same inner record
+     - 3
+     - 10
+   * - two stored groups and four queued inner records below an outer record
+       taken last
+     - 3
+     - 10
+   * - three outer records ahead each match a stored newer group, in an anti
+       join
+     - 3
+     - 10
+
+The lane's input and the fabric slice hold at most three outer records ahead of
+a tuple's own record. The loader takes one inner record a cycle, so the last of
+four queued inner records reaches the head three cycles after the outer record.
+The bench figure ``lane_latency_cycles`` measures the latency, and its latency
+run searches these arrangements.
+
+A lane takes at least one record or issues one tuple in each cycle. Every
+decision cycle pops an outer record, retires one or two groups or issues tuple 0
+of a replay, and the
 loader takes an inner record in the same cycle whenever it has a bank for it, a
 retiring one included. A replay of n records gives n tuples in n cycles, since tuple 0 comes
 from the first-record register and tuple 1 from the read made before the match.
