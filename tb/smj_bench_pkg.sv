@@ -153,10 +153,11 @@ package smj_bench_pkg;
         break;
       if (slot == slots - 2 && rng.chance(20))
         key = KEY_MAX;
-      else
+      else begin
         key = key + 64'(rng.range(1, 3));
         if (rng.chance(10))
           key = key + (rng.next() >> 8);
+      end
     end
     spec.close_both();
     return spec;

@@ -162,6 +162,8 @@ module smj_engine_tb;
   int           inner_taken[LANES];
   int           outer_records[LANES];
   int           inner_records[LANES];
+  // joins queued on each lane, counted from zero as the model counts them
+  int           joins_queued[LANES];
 
   // A lane may follow a partner lane's stream, offering a beat only once the partner has taken its
   // discarded beats before it.
@@ -996,7 +998,33 @@ module smj_engine_tb;
       clk_sync();
   endtask
 
+  // The tuples of a join with an unsorted side are unspecified, so no test may send one.
+  function automatic void check_sorted(int lane, join_spec spec, bit inner_side);
+    stream_beat_t beat;
+    bit [63:0] previous;
+    bit seen;
+    int size;
+    seen = 0;
+    size = inner_side ? spec.inner.size() : spec.outer.size();
+    for (int i = 0; i < size; i++) begin
+      beat = inner_side ? spec.inner[i] : spec.outer[i];
+      // keys of beats with tuser set are ignored
+      if (!beat.user) begin
+        if (seen && beat.key < previous) begin
+          fail($sformatf("lane %0d queued join %0d is not sorted: %s beat %0d has key %016h after key %016h",
+                         lane, joins_queued[lane], inner_side ? "inner" : "outer", i, beat.key, previous));
+          return;
+        end
+        previous = beat.key;
+        seen = 1;
+      end
+    end
+  endfunction
+
   task automatic push_join(int lane, join_spec spec);
+    check_sorted(lane, spec, 0);
+    check_sorted(lane, spec, 1);
+    joins_queued[lane]++;
     foreach (spec.outer[i])
       outer_queue[lane].push_back(spec.outer[i]);
     foreach (spec.inner[i])
@@ -1144,6 +1172,7 @@ module smj_engine_tb;
       inner_taken[lane] = 0;
       outer_records[lane] = 0;
       inner_records[lane] = 0;
+      joins_queued[lane] = 0;
       partner[lane] = -1;
       discards_taken[lane] = '{0, 0};
       recording[lane] = 0;
