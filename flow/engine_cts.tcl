@@ -138,15 +138,33 @@ proc move_clock_buffers {} {
   return $moved
 }
 
-# In the grade each load of cfg_clk's tree that lies more than clock_net_reach from its driver gets a clock buffer
-# halfway to it. The tree builder drove cfg_clk's branch from the west end to the read data registers in the spine over
-# 236 um from one buffer, and the far buffer's input read 87.5 ps at SS against 80 (engine-grade-14). The core clock's
-# tree is left as built, since repeaters on its trunk made four lanes up to 45 ps late (engine-grade-16).
-proc split_long_clock_nets {} {
+# Each load of a clock tree that lies more than clock_net_reach from its driver gets a clock buffer halfway to it.
+# The tree builder drove cfg_clk's branch from the west end to the read data registers in the spine over 236 um from
+# one buffer, and the far buffer's input read 87.5 ps at SS against 80 (engine-grade-14). In the core clock's tree
+# only branches that reach no lane are split, since repeaters on its trunk made four lanes up to 45 ps late
+# (engine-grade-16). A core branch to the command edge detectors at the west edge ran 143 um from one buffer and
+# read 84.5 ps at SS.
+proc reaches_lane {inst} {
+  foreach term [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$term getInst]
+    if {![$term isInputSignal]} {
+      continue
+    }
+    if {[[$load getMaster] getType] eq "BLOCK"} {
+      return 1
+    }
+    if {[regexp {^BUF} [[$load getMaster] getName]] && [reaches_lane $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc split_long_clock_nets {roots skip_lanes} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
   set reach [expr {round($::clock_net_reach * $dbu)}]
-  set drivers [list [$block findInst [lindex [split $::cfg_clock_pin /] 0]]]
+  set drivers $roots
   set far {}
   for {set k 0} {$k < [llength $drivers]} {incr k} {
     set inst [lindex $drivers $k]
@@ -156,8 +174,12 @@ proc split_long_clock_nets {} {
         continue
       }
       set load [$term getInst]
-      if {[string match clkbuf_* [$load getName]]} {
+      set buffer [string match clkbuf_* [$load getName]]
+      if {$buffer} {
         lappend drivers $load
+      }
+      if {$skip_lanes && ([[$load getMaster] getType] eq "BLOCK" || ($buffer && [reaches_lane $load]))} {
+        continue
       }
       lassign [$load getLocation] x y
       if {abs($x - $x0) + abs($y - $y0) > $reach} {
@@ -171,7 +193,7 @@ proc split_long_clock_nets {} {
     insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins $pin] -location [list $x $y] \
       -buffer_name clock_repeater -net_name clock_repeater
   }
-  puts "Clock nets: [llength $far] loads of cfg_clk's tree far from their drivers given a repeater halfway"
+  return [llength $far]
 }
 
 # Port budgets follow the tree once the constraints are read again, on estimates of the tree's wires.
@@ -185,9 +207,19 @@ proc build_clock_tree {} {
   clock_tree_synthesis -root_buf $::clock_buffer -buf_list $::clock_buffer -sink_clustering_size $::clock_sink_cluster \
     -distance_between_buffers $::clock_buffer_distance {*}$::clock_tree_options
   place_clock_buffers
+  set block [ord::get_db_block]
   if {$::grade eq "1ghz"} {
-    split_long_clock_nets
+    set split [split_long_clock_nets [list [$block findInst [lindex [split $::cfg_clock_pin /] 0]]] 0]
+    puts "Clock nets: $split loads of cfg_clk's tree far from their drivers given a repeater halfway"
   }
+  set core_roots {}
+  foreach term [[[$block findBTerm clk] getNet] getITerms] {
+    if {[$term isInputSignal] && [string match clkbuf_* [[$term getInst] getName]]} {
+      lappend core_roots [$term getInst]
+    }
+  }
+  set split [split_long_clock_nets $core_roots 1]
+  puts "Clock nets: $split loads of core_clk's branches without a lane far from their drivers given a repeater halfway"
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm GCLK] getNet]
