@@ -43,7 +43,7 @@ set_output_delay {*}$outside -min -30 $stream_outputs
 
 # reset
 set_input_delay {*}$outside -max 230 [get_ports rst_n]
-set_input_delay {*}$outside -min 20 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # result stream
 set result_inputs [get_ports res_tready]
@@ -67,4 +67,4 @@ set_input_delay {*}$outside -max 620 $test_inputs
 set_input_delay {*}$outside -min 40 $test_inputs
 set test_outputs [get_ports scan_out]
 set_output_delay {*}$outside -max 660 $test_outputs
-set_output_delay {*}$outside -min 50 $test_outputs
+set_output_delay {*}$outside -min -10 $test_outputs

@@ -39,7 +39,7 @@ load_ff = 10
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.020, 0.230]
+input_ns = [0.0, 0.230]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
@@ -69,7 +69,7 @@ load_ff = 10
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.040, 0.620]
-output_ns = [0.050, 0.660]
+output_ns = [-0.010, 0.660]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
