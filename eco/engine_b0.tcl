@@ -50,8 +50,10 @@ set hold_target 0
 set transition_target [expr {$repair_max_transition - $repair_slew_margin}]
 
 # A further round starts from the extracted wires of the last, where that leaves a miss. A moved wire laid again can
-# push a neighbour off its track, which the next round lays again.
-for {set round 1} {$round <= 3} {incr round} {
+# push a neighbour off its track, which the next round lays again. On the mended RTL the grade's closing stage laid
+# five wires again, then two in each of three rounds, each over by less than the round before, and was clean after
+# the fourth (trial mend-4).
+for {set round 1} {$round <= 6} {incr round} {
   set before [cell_places]
   remove_fillers
   global_route -start_incremental
