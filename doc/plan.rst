@@ -845,15 +845,17 @@ each. In the lane each chain takes a vertical strip, west to east, and runs down
 its west half and back up its east half, so that both ends lie near the north
 pins. ``SDFH`` has only ``QN``, so every flop inverts the chain once, and the
 stitching writes each flop's position and inversion from ``scan_in`` to a chain
-file. At the top, each chain is stitched again once the clock tree is built,
-leaf by leaf of the tree, with the same flops and the same last flop. A hop
+file. At both levels, each chain is stitched again once the clock tree is
+built, leaf by leaf of the tree, with the same flops and the same last flop. A hop
 between two leaves is a hold miss in shift mode of about the derated skew
 between them, and the first stitching by place left 5,597 hold buffers on scan
 hops (run engine-full-2), against 602 after (run engine-full-4). Setup repair
 also padded hold with plain buffers on the first tree, before the tree and the
 chains were built again. Those buffers are now taken out before hold repair,
 and the top's hold buffers fell from 7.80% to 5.97% of its cell area (run
-engine-route-1).
+engine-route-1). In the lane, the second stitching took the 1.0 GHz grade's
+hold buffers from 8.03% to 3.36% of its cell area on the mended RTL (runs
+mend-1 and mend-2).
 
 .. list-table::
    :header-rows: 1
