@@ -519,7 +519,9 @@ utilization is 51.9%, and 54.0% after placement repair.
 At the FIFO depth of 10 the netlist has 1,765.0 um2 of cells, and the same
 steps give a core of 135.00 by 65.34 um and a die of 139.32 by 69.66 um
 (9,705 um2, run lane-full-7). That outline is frozen for B0 and locked as a
-goal of at most 9,706 um2 of die area.
+goal of at most 9,706 um2 of die area. The flow keeps its 242 rows. The mended
+RTL's netlist has 1,788.2 um2 of cells, which the same steps would give 243
+rows, and fills the frozen core to 52.1% at the start.
 
 SRAM banks
 ~~~~~~~~~~

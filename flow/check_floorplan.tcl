@@ -23,10 +23,10 @@ proc microns {value} {
 }
 
 # settings against the plan
-judge settings [expr {$start_utilization == 0.52 && $die_aspect == 2.0 && $scan_chains == 4
+judge settings [expr {$start_utilization == 0.52 && $die_aspect == 2.0 && $core_rows == 242 && $scan_chains == 4
   && $scan_chain_limit == 1000 && $pin_layers eq {M3 M5} && $reserved_layer eq "M6"
   && $min_routing_layer eq "M2" && $max_routing_layer eq "M6"}] \
-  "utilization $start_utilization, aspect $die_aspect, $scan_chains chains of $scan_chain_limit, pins on $pin_layers, $reserved_layer reserved, $min_routing_layer-$max_routing_layer"
+  "utilization $start_utilization, aspect $die_aspect, $core_rows rows, $scan_chains chains of $scan_chain_limit, pins on $pin_layers, $reserved_layer reserved, $min_routing_layer-$max_routing_layer"
 
 # outline and start utilization
 set aspect [expr {[$die dx] / double([$die dy])}]

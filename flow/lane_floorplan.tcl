@@ -32,11 +32,8 @@ if {[llength $srams] != 4} {
 }
 
 # outline
-# The die is exactly twice as wide as high, so its height H solves (2H - 2m)(H - 2m) = A for the core area A and margin m.
-set core_area [expr {($cell_area + $sram_area) / $start_utilization}]
+# The die is exactly twice as wide as high, on the frozen rows. The floorplan check judges the start utilization.
 set margin $core_margin
-set die_height [expr {(6.0 * $margin + sqrt(36.0 * $margin * $margin - 8.0 * (4.0 * $margin * $margin - $core_area))) / 4.0}]
-set core_rows [expr {int(ceil(($die_height - 2.0 * $margin) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set die_width [expr {$die_aspect * $die_height}]

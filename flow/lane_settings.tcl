@@ -27,6 +27,9 @@ set site_width 0.054
 # floorplan
 set start_utilization 0.52
 set die_aspect 2.0
+# The outline is frozen at the 242 rows that the start utilization gave release 1.0's netlist. The mended RTL's
+# netlist would take 243 rows by the same steps, and the top's outline would grow with them.
+set core_rows 242
 # The core margin is the least common multiple of the row height and the M4 pitch, so the SRAM pins land on M4 tracks.
 set core_margin 2.16
 set sram_master fakeram_256x64
