@@ -59,20 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=joins +seed=1",
-      "+test=joins +seed=2",
+      "+test=joins +seed=1 +rounds=2",
       "+test=joins +seed=3",
       "+test=groups",
       "+test=latency",
       "+test=rate",
-      "+test=discards +seed=1",
-      "+test=discards +seed=2",
+      "+test=discards +seed=1 +rounds=2",
       "+test=backpressure",
       "+test=registers",
       "+test=counters",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=resets +seed=2 +verilator+rand+reset+1",
-      "+test=reset_access"
+      "+test=resets,reset_access +seed=2 +verilator+rand+reset+1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -137,11 +137,14 @@ module smj_engine_tb;
 
   // run state
   string        test_name;
+  string        test_list;
   int           seed;
+  int           rounds;
   real          period_ns;
   longint       cycle;
   longint       cfg_cycle;
   longint       watchdog_cycles;
+  longint       watchdog_start;
   int           trace_lane;
   bit           finishing;
   lane_model    models[LANES];
@@ -1180,20 +1183,21 @@ module smj_engine_tb;
       last_served[lane] = 0;
       config_copy[lane] = 0;
     end
-    test_name = "joins";
+    test_list = "joins";
     seed = 1;
-    if ($value$plusargs("test=%s", test_name))
+    if ($value$plusargs("test=%s", test_list))
       ;
     if ($value$plusargs("seed=%d", seed))
+      ;
+    rounds = 1;
+    if ($value$plusargs("rounds=%d", rounds))
       ;
     trace_lane = -1;
     if ($value$plusargs("trace_lane=%d", trace_lane))
       ;
-    sources_rng = new(64'(seed) * 3 + 1);
-    axi_rng = new(64'(seed) * 3 + 2);
-    ready_rng = new(64'(seed) * 3 + 3);
+    watchdog_start = 0;
     watchdog_cycles = 200000;
-    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    test_name = "reset";
 
     // both resets at their minimum length from whatever state the design starts in
     fork
@@ -1203,6 +1207,30 @@ module smj_engine_tb;
     repeat (12)
       clk_sync();
 
+    // A run may name several tests, separated by commas, and repeat them with the seeds that follow.
+    for (int round = 0; round < rounds; round++) begin
+      if (round > 0)
+        seed++;
+      sources_rng = new(64'(seed) * 3 + 1);
+      axi_rng = new(64'(seed) * 3 + 2);
+      ready_rng = new(64'(seed) * 3 + 3);
+      test_name = "";
+      for (int i = 0; i <= test_list.len(); i++) begin
+        if (i < test_list.len() && test_list[i] != ",") begin
+          test_name = {test_name, test_list.substr(i, i)};
+          continue;
+        end
+        run_test();
+        test_name = "";
+      end
+    end
+    finish_run();
+  end
+
+  task automatic run_test();
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    watchdog_start = cycle;
+    watchdog_cycles = 200000;
     case (test_name)
       "workload":     test_workload();
       "joins":        test_joins();
@@ -1217,12 +1245,12 @@ module smj_engine_tb;
       "reset_access": test_reset_access();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
-    finish_run();
-  end
+    wait_all_quiet();
+  endtask
 
   initial begin
     #1;
-    while (cycle < watchdog_cycles)
+    while (cycle < watchdog_start + watchdog_cycles)
       @(posedge clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
     finish_run();

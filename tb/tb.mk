@@ -6,24 +6,21 @@ BENCH_SOURCES = $(shell cat rtl/rtl.f tb/cells.f tb/bench.f | grep -v '^+') tb/s
 BENCH_PERIOD := +period_ns=1.111
 BENCH_SIMULATOR_DIR := $(BENCH_DIR)/$(BENCH_SIMULATOR_NAME)
 
-BENCH_RUNS := workload joins-1 joins-2 joins-3 groups latency rate discards-1 discards-2 backpressure registers \
-	counters resets-1 resets-2 reset-access
+BENCH_RUNS := workload joins-1 joins-3 groups latency rate discards backpressure registers counters \
+	resets-1 resets-2
 
 bench_plusargs_workload := +test=workload
-bench_plusargs_joins-1 := +test=joins +seed=1
-bench_plusargs_joins-2 := +test=joins +seed=2
+bench_plusargs_joins-1 := +test=joins +seed=1 +rounds=2
 bench_plusargs_joins-3 := +test=joins +seed=3
 bench_plusargs_groups := +test=groups
 bench_plusargs_latency := +test=latency
 bench_plusargs_rate := +test=rate
-bench_plusargs_discards-1 := +test=discards +seed=1
-bench_plusargs_discards-2 := +test=discards +seed=2
+bench_plusargs_discards := +test=discards +seed=1 +rounds=2
 bench_plusargs_backpressure := +test=backpressure
 bench_plusargs_registers := +test=registers
 bench_plusargs_counters := +test=counters
 bench_plusargs_resets-1 := +test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11
-bench_plusargs_resets-2 := +test=resets +seed=2 +verilator+rand+reset+1
-bench_plusargs_reset-access := +test=reset_access
+bench_plusargs_resets-2 := +test=resets,reset_access +seed=2 +verilator+rand+reset+1
 
 bench_seed = $(or $(word 2,$(subst =, ,$(filter +seed=%,$(bench_plusargs_$(1))))),1)
 
