@@ -1089,7 +1089,8 @@
   endtask
 
   // Once a side has ended, its input takes at most two beats of the next join before the join's end
-  // beat is queued, discarded beats included. The next join offers many of them at once.
+  // beat is queued, discarded beats included. The next join offers many of them at once. In the
+  // third variant the caller holds the lane's result port.
   task automatic closed_lane_discards(int lane, int variant);
     localparam bit [63:0] KEY = 64'h0000_0000_00C1_05ED;
     random_source rng;
@@ -1098,12 +1099,10 @@
     int outer_base;
     int inner_base;
     int early[2];
-    int port;
     string name;
     rng = new(64'(seed) * 80 + 64'(lane) * 4 + 64'(variant));
     first = new(rng, JOIN_INNER);
     second = new(rng, JOIN_INNER);
-    port = lane / 4;
     case (variant)
       0: begin
         name = "outer side ended, inner side open";
@@ -1143,8 +1142,6 @@
     second.close(1, 0);
 
     wait_lane_quiet(lane);
-    if (variant == 2)
-      set_ready(port, READY_HELD);
     outer_base = outer_taken[lane] + first.outer.size();
     inner_base = inner_taken[lane] + first.inner.size();
     early = '{0, 0};
@@ -1159,14 +1156,37 @@
       if (variant == 0 && inner_taken[lane] >= inner_base || variant == 1 && outer_taken[lane] >= outer_base)
         break;
     end
-    $display("next join while %s: %0d outer and %0d inner beats taken early", name, early[0], early[1]);
+    $display("lane %0d, next join while %s: %0d outer and %0d inner beats taken early", lane, name, early[0],
+             early[1]);
     if (variant == 2 && (outer_taken[lane] < outer_base || inner_taken[lane] < inner_base))
-      fail($sformatf("%s: the join's own beats were not all taken while the port stalled", name));
+      fail($sformatf("lane %0d, %s: the join's own beats were not all taken while the port stalled", lane, name));
     if (early[0] > 2 || early[1] > 2)
-      fail($sformatf("%s: %0d outer and %0d inner beats of the next join taken before the end beat was queued",
-                     name, early[0], early[1]));
-    set_ready(port, READY_ALWAYS);
-    wait_lane_quiet(lane);
+      fail($sformatf("lane %0d, %s: %0d outer and %0d inner beats of the next join taken before the end beat was queued",
+                     lane, name, early[0], early[1]));
+  endtask
+
+  // every lane, each side alone and both with the result ports held
+  task automatic closed_discards_all_lanes();
+    for (int variant = 0; variant < 3; variant++) begin
+      wait_all_quiet();
+      if (variant == 2) begin
+        set_ready(0, READY_HELD);
+        set_ready(1, READY_HELD);
+      end
+      fork
+        closed_lane_discards(0, variant);
+        closed_lane_discards(1, variant);
+        closed_lane_discards(2, variant);
+        closed_lane_discards(3, variant);
+        closed_lane_discards(4, variant);
+        closed_lane_discards(5, variant);
+        closed_lane_discards(6, variant);
+        closed_lane_discards(7, variant);
+      join
+      set_ready(0, READY_ALWAYS);
+      set_ready(1, READY_ALWAYS);
+    end
+    wait_all_quiet();
   endtask
 
   task automatic test_discards();
@@ -1192,8 +1212,7 @@
       end
     end
 
-    for (int variant = 0; variant < 3; variant++)
-      closed_lane_discards(variant * 3 % LANES, variant);
+    closed_discards_all_lanes();
     check_all_counters();
   endtask
 
