@@ -61,7 +61,7 @@
       "+test=workload",
       "+test=joins +seed=1 +rounds=2",
       "+test=joins +seed=3",
-      "+test=groups",
+      "+test=groups,unsorted",
       "+test=latency",
       "+test=rate",
       "+test=discards +seed=1 +rounds=2",

@@ -168,6 +168,16 @@ module smj_engine_tb;
   // joins queued on each lane, counted from zero as the model counts them
   int           joins_queued[LANES];
 
+  // Only the unsorted test may queue a join with an unsorted side. While it runs, each queued join
+  // has a flag on each side and on the results, so that the beats of an unsorted join go to the
+  // bench's own checks and the model sees the lane's other joins alone.
+  bit           unsorted_allowed;
+  bit           side_unsorted[LANES][2][$];
+  bit           results_unsorted[LANES][$];
+  int           unsorted_sides_ended[LANES][2];
+  int           unsorted_ends[LANES];
+  int           unsorted_tuples[LANES];
+
   // A lane may follow a partner lane's stream, offering a beat only once the partner has taken its
   // discarded beats before it.
   int           partner[LANES];
@@ -329,7 +339,12 @@ module smj_engine_tb;
         if (lane == trace_lane)
           $display("cycle %0d: lane %0d took %s key %016h row %016h user %0d last %0d", cycle, lane,
                    inner_side ? "inner" : "outer", beat.key, beat.row, beat.user, beat.last);
-        models[lane].take(inner_side, beat.key, beat.row, beat.user, beat.last, cycle);
+        if (side_unsorted[lane][inner_side].size() > 0 && side_unsorted[lane][inner_side][0])
+          unsorted_sides_ended[lane][inner_side] += beat.last;
+        else
+          models[lane].take(inner_side, beat.key, beat.row, beat.user, beat.last, cycle);
+        if (beat.last && side_unsorted[lane][inner_side].size() > 0)
+          void'(side_unsorted[lane][inner_side].pop_front());
         if (inner_side) begin
           inner_offering[lane] = 0;
           inner_taken[lane]++;
@@ -396,6 +411,21 @@ module smj_engine_tb;
     end
   endtask
 
+  // A join with an unsorted side gives any tuples, then one end beat once both its sides have ended.
+  function automatic void observe_unsorted(int lane, logic [196:0] beat);
+    if (!beat[196]) begin
+      unsorted_tuples[lane]++;
+      return;
+    end
+    if (beat[192:0] !== '0)
+      fail($sformatf("lane %0d: the end beat of unsorted join %0d carries %s", lane, unsorted_ends[lane],
+                     beat_text(beat[191:0], beat[192], beat[196])));
+    if (unsorted_ends[lane] >= unsorted_sides_ended[lane][0] || unsorted_ends[lane] >= unsorted_sides_ended[lane][1])
+      fail($sformatf("lane %0d gave the end beat of unsorted join %0d before both its sides had ended", lane,
+                     unsorted_ends[lane]));
+    unsorted_ends[lane]++;
+  endfunction
+
   task automatic monitor_port(int port);
     logic valid;
     logic ready;
@@ -430,7 +460,12 @@ module smj_engine_tb;
           if (lane == trace_lane)
             $display("cycle %0d: lane %0d result %s, valid since cycle %0d", cycle, lane,
                      beat_text(beat[191:0], beat[192], beat[196]), first_valid[port]);
-          models[lane].observe(beat[191:0], beat[192], beat[196], first_valid[port], cycle);
+          if (results_unsorted[lane].size() > 0 && results_unsorted[lane][0])
+            observe_unsorted(lane, beat);
+          else
+            models[lane].observe(beat[191:0], beat[192], beat[196], first_valid[port], cycle);
+          if (beat[196] && results_unsorted[lane].size() > 0)
+            void'(results_unsorted[lane].pop_front());
           if (recording[lane])
             arrivals[lane].push_back('{first_valid[port], beat});
           if (!beat[196]) begin
@@ -977,7 +1012,15 @@ module smj_engine_tb;
 
   function automatic bit lane_quiet(int lane);
     return inputs_idle(lane) && models[lane].idle() && models[lane].pending_beats() == 0
-           && models[lane].observed.size() == 0;
+           && models[lane].observed.size() == 0 && results_unsorted[lane].size() == 0;
+  endfunction
+
+  function automatic int unsorted_end_beats_due(int lane);
+    int count;
+    count = 0;
+    foreach (results_unsorted[lane][i])
+      count += results_unsorted[lane][i];
+    return count;
   endfunction
 
   task automatic wait_lane_quiet(int lane, int limit = 20000);
@@ -987,8 +1030,9 @@ module smj_engine_tb;
       clk_sync();
       waited++;
       if (waited > limit) begin
-        fail($sformatf("lane %0d did not finish: %0d beats expected, join started %0d, inputs idle %0d",
-                       lane, models[lane].pending_beats(), models[lane].started, inputs_idle(lane)));
+        fail($sformatf("lane %0d did not finish: %0d beats expected, join started %0d, inputs idle %0d, %0d end beats of unsorted joins due",
+                       lane, models[lane].pending_beats(), models[lane].started, inputs_idle(lane),
+                       unsorted_end_beats_due(lane)));
         finish_run();
       end
     end
@@ -1001,7 +1045,8 @@ module smj_engine_tb;
       clk_sync();
   endtask
 
-  // The tuples of a join with an unsorted side are unspecified, so no test may send one.
+  // The tuples of a join with an unsorted side are unspecified, so every join is checked for order
+  // unless the unsorted test queues it as unsorted.
   function automatic void check_sorted(int lane, join_spec spec, bit inner_side);
     stream_beat_t beat;
     bit [63:0] previous;
@@ -1024,9 +1069,18 @@ module smj_engine_tb;
     end
   endfunction
 
-  task automatic push_join(int lane, join_spec spec);
-    check_sorted(lane, spec, 0);
-    check_sorted(lane, spec, 1);
+  task automatic push_join(int lane, join_spec spec, bit unsorted = 0);
+    if (unsorted && !unsorted_allowed)
+      fail($sformatf("lane %0d: join %0d is queued as unsorted outside the unsorted test", lane, joins_queued[lane]));
+    if (!unsorted) begin
+      check_sorted(lane, spec, 0);
+      check_sorted(lane, spec, 1);
+    end
+    if (unsorted_allowed) begin
+      side_unsorted[lane][0].push_back(unsorted);
+      side_unsorted[lane][1].push_back(unsorted);
+      results_unsorted[lane].push_back(unsorted);
+    end
     joins_queued[lane]++;
     foreach (spec.outer[i])
       outer_queue[lane].push_back(spec.outer[i]);
@@ -1035,12 +1089,12 @@ module smj_engine_tb;
   endtask
 
   // a new join type is written only once the lane has finished every join before it
-  task automatic send_join(int lane, join_spec spec);
+  task automatic send_join(int lane, join_spec spec, bit unsorted = 0);
     if (spec.join_type != config_copy[lane]) begin
       wait_lane_quiet(lane);
       set_config(lane, spec.join_type);
     end
-    push_join(lane, spec);
+    push_join(lane, spec, unsorted);
   endtask
 
   // Tests act an eighth of a period after the rising edge of clk, after the drivers and
@@ -1176,6 +1230,9 @@ module smj_engine_tb;
       outer_records[lane] = 0;
       inner_records[lane] = 0;
       joins_queued[lane] = 0;
+      unsorted_sides_ended[lane] = '{0, 0};
+      unsorted_ends[lane] = 0;
+      unsorted_tuples[lane] = 0;
       partner[lane] = -1;
       discards_taken[lane] = '{0, 0};
       recording[lane] = 0;
@@ -1183,6 +1240,7 @@ module smj_engine_tb;
       last_served[lane] = 0;
       config_copy[lane] = 0;
     end
+    unsorted_allowed = 0;
     test_list = "joins";
     seed = 1;
     if ($value$plusargs("test=%s", test_list))
@@ -1235,6 +1293,7 @@ module smj_engine_tb;
       "workload":     test_workload();
       "joins":        test_joins();
       "groups":       test_groups();
+      "unsorted":     test_unsorted();
       "latency":      test_latency();
       "rate":         test_rate();
       "discards":     test_discards();

@@ -363,10 +363,10 @@
   endfunction
 
   // both sides of an idle lane start in the same cycle
-  task automatic send_timed(int lane, join_spec spec);
+  task automatic send_timed(int lane, join_spec spec, bit unsorted = 0);
     wait_lane_quiet(lane);
     source_hold[lane] = 1;
-    send_join(lane, spec);
+    send_join(lane, spec, unsorted);
     clk_sync();
     source_hold[lane] = 0;
     wait_lane_quiet(lane);
@@ -585,6 +585,135 @@
     join
     wait_all_quiet();
     check_all_counters();
+  endtask
+
+  // unsorted joins
+
+  // Keys of a few values in any order on both sides, so that each side goes down as often as up, with
+  // bursts that let both banks fill before the outer record that meets them comes. Each draw is a
+  // statement of its own.
+  function automatic join_spec unsorted_join(random_source rng, bit [1:0] kind);
+    join_spec spec;
+    bit [63:0] base;
+    bit [63:0] key;
+    int records;
+    int count;
+    spec = new(rng, kind);
+    spec.discard_percent = 5;
+    base = rng.chance(10) ? 64'd0 : rng.next() >> 8;
+    for (int side = 0; side < 2; side++) begin
+      records = rng.range(0, side == 1 ? 8 : 5);
+      for (int i = 0; i < records; i++) begin
+        key = base + 64'(rng.below(5));
+        count = rng.range(1, side == 1 ? 3 : 2);
+        spec.add(side == 1, key, count);
+      end
+    end
+    foreach (spec.outer[i])
+      spec.outer[i].gap = burst_gap(rng, 25);
+    foreach (spec.inner[i])
+      spec.inner[i].gap = burst_gap(rng, 25);
+    spec.close(0, rng.chance(30));
+    spec.close(1, rng.chance(30));
+    return spec;
+  endfunction
+
+  // Inner records in cycles 1 to 6 leave a stored group above or at the outer key in each bank, with
+  // an inner record of the outer key waiting at the head to open a group. The outer record of that
+  // key comes at each stage of the loading.
+  task automatic unsorted_directed(int lane, random_source rng);
+    localparam bit [63:0] KEY = 64'h0000_5A17_0000_0100;
+    bit [63:0] inner_keys[$];
+    bit [63:0] outer_keys[$];
+    for (int shape = 0; shape < 6; shape++) begin
+      case (shape)
+        0: inner_keys = '{KEY + 1, KEY + 1, KEY + 2, KEY + 2, KEY, KEY + 3};
+        1: inner_keys = '{KEY + 2, KEY + 2, KEY + 1, KEY + 1, KEY, KEY + 3};
+        2: inner_keys = '{KEY, KEY, KEY + 2, KEY + 2, KEY, KEY + 3};
+        3: inner_keys = '{KEY - 1, KEY - 1, KEY + 2, KEY + 2, KEY, KEY + 3};
+        4: inner_keys = '{KEY + 1, KEY + 2, KEY, KEY, KEY + 1, KEY};
+        default: inner_keys = '{KEY + 2, KEY, KEY + 1, KEY, KEY - 1, KEY};
+      endcase
+      outer_keys = shape < 4 ? '{KEY, KEY + 3} : '{KEY + 3, KEY + 1, KEY};
+      for (int kind = 0; kind < 4; kind++) begin
+        foreach (outer_keys[when]) begin
+          int outer_cycles[$];
+          outer_cycles.delete();
+          foreach (outer_keys[i])
+            outer_cycles.push_back(i == 0 ? 3 + 3 * when : outer_cycles[i - 1] + 1);
+          send_timed(lane, timed_join(rng, 2'(kind), outer_keys, outer_cycles, inner_keys, '{1, 2, 3, 4, 5, 6}), 1);
+        end
+        send_timed(lane, timed_join(rng, 2'(kind), outer_keys, '{20, 21, 22}, inner_keys, '{1, 2, 3, 4, 5, 6}), 1);
+      end
+    end
+  endtask
+
+  // Joins with unsorted sides among sorted ones, whose results the model checks in full. The outer
+  // and inner counters count every record, and the match counter is left unchecked.
+  task automatic unsorted_lane(int lane);
+    random_source rng;
+    bit [1:0] kind;
+    int slots;
+    rng = new(64'(seed) * 50 + 64'(lane) + 3);
+    unsorted_directed(lane, rng);
+    for (int n = 0; n < 40; n++) begin
+      kind = 2'(rng.below(4));
+      if (rng.chance(25)) begin
+        slots = rng.range(1, 5);
+        send_join(lane, random_join(rng, kind, slots, 2, 3, 10, 3, 5));
+      end
+      else begin
+        send_join(lane, unsorted_join(rng, kind), 1);
+      end
+    end
+    wait_lane_quiet(lane);
+  endtask
+
+  task automatic test_unsorted();
+    int outer_base[LANES];
+    int inner_base[LANES];
+    bit [47:0] counts[3];
+    logic [1:0] response;
+    watchdog_cycles = 60000;
+    set_ready(0, READY_RANDOM, 80);
+    set_ready(1, READY_RANDOM, 80);
+    wait_all_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_register(lane_base(lane) + 12'h04, {28'd0, CLEAR_COUNTERS});
+      outer_base[lane] = outer_records[lane];
+      inner_base[lane] = inner_records[lane];
+    end
+    unsorted_allowed = 1;
+    fork
+      unsorted_lane(0);
+      unsorted_lane(1);
+      unsorted_lane(2);
+      unsorted_lane(3);
+      unsorted_lane(4);
+      unsorted_lane(5);
+      unsorted_lane(6);
+      unsorted_lane(7);
+    join
+    wait_all_quiet();
+    unsorted_allowed = 0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_status(lane, 0, 0);
+      axi_write(lane_base(lane) + 12'h04, {28'd0, SNAPSHOT}, 4'hF, response, 0, 0);
+      read_shadows(lane, counts);
+      $display("lane %0d: %0d unsorted joins with %0d tuples, %0d outer and %0d inner records counted", lane,
+               unsorted_ends[lane], unsorted_tuples[lane], counts[COUNTER_OUTER], counts[COUNTER_INNER]);
+      if (counts[COUNTER_OUTER] != 48'(outer_records[lane] - outer_base[lane])
+          || counts[COUNTER_INNER] != 48'(inner_records[lane] - inner_base[lane]))
+        fail($sformatf("lane %0d counted %0d outer and %0d inner records, expected %0d and %0d", lane,
+                       counts[COUNTER_OUTER], counts[COUNTER_INNER], outer_records[lane] - outer_base[lane],
+                       inner_records[lane] - inner_base[lane]));
+
+      // the model takes the counters again from zero
+      write_register(lane_base(lane) + 12'h04, {28'd0, CLEAR_COUNTERS});
+      write_register(lane_base(lane) + 12'h04, {28'd0, SNAPSHOT});
+      check_shadows(lane);
+    end
   endtask
 
   task automatic latency_lane(int lane, int joins);

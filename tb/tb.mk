@@ -12,7 +12,7 @@ BENCH_RUNS := workload joins-1 joins-3 groups latency rate discards backpressure
 bench_plusargs_workload := +test=workload
 bench_plusargs_joins-1 := +test=joins +seed=1 +rounds=2
 bench_plusargs_joins-3 := +test=joins +seed=3
-bench_plusargs_groups := +test=groups
+bench_plusargs_groups := +test=groups,unsorted
 bench_plusargs_latency := +test=latency
 bench_plusargs_rate := +test=rate
 bench_plusargs_discards := +test=discards +seed=1 +rounds=2
