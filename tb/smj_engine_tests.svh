@@ -1218,9 +1218,10 @@
   endtask
 
   // Once a side has ended, its input takes at most two beats of the next join before the join's end
-  // beat is queued, discarded beats included. The next join offers many of them at once. In the
-  // third variant the caller holds the lane's result port.
-  task automatic closed_lane_discards(int lane, int variant);
+  // beat is queued, discarded beats included. The next join offers many of them, right behind the
+  // first join or after a delay in which the side's stream slice is empty. In the third variant the
+  // caller holds the lane's result port.
+  task automatic closed_lane_discards(int lane, int variant, int delay);
     localparam bit [63:0] KEY = 64'h0000_0000_00C1_05ED;
     random_source rng;
     join_spec first;
@@ -1269,6 +1270,8 @@
     second.add(1, KEY + 5, 1);
     second.close(0, 0);
     second.close(1, 0);
+    second.outer[0].gap = delay;
+    second.inner[0].gap = delay;
 
     wait_lane_quiet(lane);
     outer_base = outer_taken[lane] + first.outer.size();
@@ -1285,8 +1288,8 @@
       if (variant == 0 && inner_taken[lane] >= inner_base || variant == 1 && outer_taken[lane] >= outer_base)
         break;
     end
-    $display("lane %0d, next join while %s: %0d outer and %0d inner beats taken early", lane, name, early[0],
-             early[1]);
+    $display("lane %0d, next join after %0d cycles while %s: %0d outer and %0d inner beats taken early", lane,
+             delay, name, early[0], early[1]);
     if (variant == 2 && (outer_taken[lane] < outer_base || inner_taken[lane] < inner_base))
       fail($sformatf("lane %0d, %s: the join's own beats were not all taken while the port stalled", lane, name));
     if (early[0] > 2 || early[1] > 2)
@@ -1296,21 +1299,25 @@
 
   // every lane, each side alone and both with the result ports held
   task automatic closed_discards_all_lanes();
-    for (int variant = 0; variant < 3; variant++) begin
+    for (int step = 0; step < 6; step++) begin
+      int variant;
+      int delay;
+      variant = step % 3;
+      delay = step < 3 ? 0 : 12;
       wait_all_quiet();
       if (variant == 2) begin
         set_ready(0, READY_HELD);
         set_ready(1, READY_HELD);
       end
       fork
-        closed_lane_discards(0, variant);
-        closed_lane_discards(1, variant);
-        closed_lane_discards(2, variant);
-        closed_lane_discards(3, variant);
-        closed_lane_discards(4, variant);
-        closed_lane_discards(5, variant);
-        closed_lane_discards(6, variant);
-        closed_lane_discards(7, variant);
+        closed_lane_discards(0, variant, delay);
+        closed_lane_discards(1, variant, delay);
+        closed_lane_discards(2, variant, delay);
+        closed_lane_discards(3, variant, delay);
+        closed_lane_discards(4, variant, delay);
+        closed_lane_discards(5, variant, delay);
+        closed_lane_discards(6, variant, delay);
+        closed_lane_discards(7, variant, delay);
       join
       set_ready(0, READY_ALWAYS);
       set_ready(1, READY_ALWAYS);
