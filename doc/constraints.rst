@@ -362,7 +362,9 @@ clock. The status outputs keep -30 ps, the least that the lane holds them
 without delay cells that its setup budget has no room for, where the trial top
 measured -51.0 ps beside the read data registers. The configuration inputs'
 60 ps take the hold delay into the counters off the setup paths from
-``cfg_select``.
+``cfg_select``. The minimums of ``rst_n`` and ``scan_out`` come by the same
+rule from trial top mend-3 (17.9 ps and 8.7 ps), since the mended top's reset
+fan-out and scan hops reach the lanes earlier than engine-grade-12's did.
 
 .. list-table:: Lane, 1.0 GHz grade, func mode
    :header-rows: 1
@@ -379,71 +381,71 @@ measured -51.0 ps beside the read data registers. The configuration inputs'
      - 19.2
      - 360
      - 0
-     - 315.2
-     - 21.2
+     - 237.8
+     - 16.7
    * - ``outer_tready``, ``inner_tready``
      - 358.9
      - -10.2
      - 390
      - -30
-     - 272.4
-     - -11.0
+     - 351.5
+     - -5.5
    * - ``rst_n``
      - 197.0
      - 38.4
      - 230
-     - 20
-     - 128.2
-     - 20.8
+     - 0
+     - 165.0
+     - 32.0
    * - ``res_tready``
      - 372.5
      - 29.3
      - 410
      - 10
-     - 323.2
-     - 45.2
+     - 325.5
+     - 33.8
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast``, ``res_tuser``
      - 518.3
      - -23.0
      - 550
      - -40
-     - 512.6
-     - -23.1
+     - 517.5
+     - -18.9
    * - ``cfg_*``
      - 617.1
      - 70.6
      - 650
      - 60
-     - 590.0
-     - 62.1
+     - 557.6
+     - 69.0
    * - ``stat_*``
      - 688.7
      - -51.0
      - 720
      - -30
-     - 650.1
-     - -18.4
+     - 662.1
+     - -22.6
    * - ``scan_in``, ``scan_en``, ``test_mode``
      - 585.4
      - 55.8
      - 620
      - 40
-     - 501.6
-     - 62.5
+     - 488.9
+     - 67.0
    * - ``scan_out``
      - 626.5
      - 61.0
      - 660
-     - 50
-     - 558.8
-     - 103.1
+     - -10
+     - 565.3
+     - 74.9
 
 The top's repair times each lane pin at these budgets rather than by the
 lane's own timing, so that the top keeps them on any layout. The check fails
 where the engine's time at some pin of a group passes a budget, and it is seen
 to fail on a copy of the lane's constraints with the results' maximum at
 500 ps and the stream inputs' minimum at 200 ps (``make
-lane-budgets-cases-1ghz``). On the final top (run engine-grade-18) every group
+lane-budgets-cases-1ghz``). On the final top (run signoff-grade-3) every group
 is within both budgets. The lane's shift mode keeps B0's budgets, which have
 minimums of 0 ps, and its flow repairs hold in that mode as well.
 

@@ -303,7 +303,7 @@ Engine top
      - reset synchronizers and the configuration clock multiplexer
      - 4
 
-The top has 8,832 registers by count of the RTL, 8,828 of them on scan chains.
+The top has 8,850 registers by count of the RTL, 8,846 of them on scan chains.
 Each port's grant is formed from the requests alone, starting after the last
 lane served. The merge sets bit 3 of ``res*_tuser`` from the port and bits 2 and
 1 from the lane within it, which together give the lane number.
@@ -430,38 +430,38 @@ accepted range.
    * - lane cells after synthesis
      -
      -
-     - 8,527
-     - lane-full-7
+     - 8,767
+     - signoff-clean-6
    * - lane flops
      -
      -
      - 3,373
-     - lane-full-7
+     - signoff-clean-6
    * - lane placed cells
      - about 22,000
      - 13,000
-     - 13,019
-     - lane-route-3
+     - 11,614
+     - signoff-clean-6
    * - top cells after synthesis
      - about 14,000
      -
-     - 21,991
-     - engine-full-4
+     - 22,198
+     - signoff-clean-6
    * - top flops
      -
      -
-     - 8,832
-     - engine-full-4
+     - 8,850
+     - signoff-clean-6
    * - top placed cells
      -
      - about 59,000
-     - 55,745
-     - engine-route-1
+     - 50,614
+     - signoff-clean-6
    * - engine placed cells
      - about 190,000
      - about 161,000
-     - 159,897 (8 x 13,019 + 55,745)
-     - lane-route-3, engine-route-1
+     - 143,526 (8 x 11,614 + 50,614)
+     - signoff-clean-6
 
 Placed cells are the standard cells of the routed layout, with the repeaters,
 clock buffers and hold buffers of the layout flow, and without taps, fill and
@@ -870,16 +870,16 @@ mend-1 and mend-2).
    * - lane
      - 4
      - 3,373
-     - 841 to 844, run lane-full-7
+     - 841 to 844, run signoff-clean-6
      - ``scan_in[3:0]``, ``scan_out[3:0]``
    * - top
      - 12
-     - 8,828
-     - 732 to 736, run engine-full-4
+     - 8,846
+     - 728 to 738, run signoff-clean-6
      - bits 43 to 32
    * - engine
      - 44
-     - 35,812
+     - 35,830
      -
      - ``scan_in[43:0]``, ``scan_out[43:0]``
 
