@@ -138,3 +138,27 @@ part now lays the grade's lane out with its new budgets::
 Run ci-12 took commit 08ed5c2, release 3.1 with its records, the same way. It
 passed in 23 min 40 s (ci-function 837 s, ci-lane-flow 15 s, ci-early 245 s,
 ci-early-1ghz 323 s). Later commits change only records and documents.
+
+Run ci-13 took commit d964882, the first with the mended RTL, on a clean clone
+with an empty HOME, beside the first sign-off attempt, and was stopped once two
+parts had failed. The sign-off's design check refused the bench's 15 runs,
+three more than it allows, and the top's floorplan check found the die
+626.400 um wide, since the mended lane's outline had grown by a row
+(``runs/mend_1.rst``)::
+
+   FAIL  design       13 of 14 items passed, 5 s
+           fail bench/runs: 15 runs (at most 12)
+   ci-function failed in 1009 s
+   ci-lane-flow passed in 13 s
+   engine_floorplan smj_engine: FAIL, die width 626.400 um, not 624.132 um; the other 7 of 8 items pass
+   ci-early failed in 92 s
+
+Run ci-14 took commit d23b42b, with twelve bench runs and the frozen lane
+outline, the same way. It passed in 23 min 20 s beside the two sign-offs of
+runs signoff-clean-6 and signoff-grade-3::
+
+   ci-function passed in 910 s
+   ci-lane-flow passed in 14 s
+   ci-early passed in 203 s
+   ci-early-1ghz passed in 273 s
+   ci: 4 passed, 0 failed

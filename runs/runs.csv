@@ -90,3 +90,10 @@ handoff-grade-2,f92f829,both,"make handoff-1ghz, 23 files, 16 min 29 s",,,,,,,,r
 lane-release-4,f92f829,smj_lane_1ghz,"signoff run --release, SIGNOFF PASS, 29 checks",40.3,0,4.5,0,0,2246,14602,release_3_1.rst
 engine-release-4,f92f829,smj_engine_1ghz,"signoff run --release, SIGNOFF PASS, 30 checks",55.2,0,3.9,0,0,7467,48977,release_3_1.rst
 ci-12,08ed5c2,both,"CI on a clean clone, 23 min 40 s",,,,,,,,ci.rst
+mend-1,ea91289,smj_engine,"mended RTL, A0 and B0 and the grade to GDS with own checks (trial), top A0 figures; the grade's lane over the hold buffer limit",12.3,0,14.0,0,,,,mend_1.rst
+mend-2,7f81eab,smj_lane,"both lanes with the chains stitched again after the tree (trial)",67.0,0,10.1,0,,2037.6,,mend_1.rst
+mend-3,970b835,smj_engine,"A0, B0 and the grade (trial), top A0 figures; top clock slew 84.5 ps, B0 ECO left one clock net, grade lane budgets missed",74.0,0,13.5,0,,,,mend_1.rst
+mend-4,25ab1ee,smj_engine,"A0, B0 and the grade (trial), top A0 figures; grade closing stage clean after its fourth round with six allowed (232671e); lane outline one row over",28.1,0,13.5,0,,7755.0,51568,mend_1.rst
+mend-5,77c7d63,smj_engine,"A0, B0 and the grade on the frozen lane outline (trial), top A0 figures; every own check passes",61.8,0,14.4,0,,7815.5,50614,mend_1.rst
+ci-13,d964882,both,"CI on a clean clone, stopped after ci-function (15 bench runs over 12) and ci-early (top 626.400 um wide) failed",,,,,,,,ci.rst
+ci-14,d23b42b,both,"CI on a clean clone, 23 min 20 s",,,,,,,,ci.rst
