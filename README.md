@@ -62,9 +62,9 @@ equivalence of each B0 netlist with its A0 netlist stand in for the lane.
 | lane register clock pins, sign-off at TT | 60 ps | 41.3 ps | signoff-clean-6 | met |
 | lane static IR drop | 1% | 0.33% VDD, 0.37% VSS | signoff-clean-6 | met |
 | lane DRC and LVS | no marker beyond a stock block's | sign-off's drc and lvs pass | signoff-clean-6 | met where judged |
-| lane M6 tracks kept for the top | a third of 1,088 | 373 (34.3%) | signoff-clean-6 | met |
+| lane M6 tracks kept for the top | a third of 1,088 | 373 (34.3%) | mend-5, same layout as signoff-clean-6 | met |
 | lane hold buffers | under 8% of cell area | 2.20% | signoff-clean-6 | met |
-| lane outline | release 1.0's, at most 9,706 um2 | 139.32 by 69.66 um, 52.1% filled at the start | signoff-clean-6 | met |
+| lane outline | release 1.0's, at most 9,706 um2 | 139.32 by 69.66 um, 52.1% filled at the start | signoff-clean-6, mend-5 | met |
 | engine die area | at most 119,816 um2 at a width of 624.132 um (release 2.0) | 119,815 um2, 624.132 by 191.970 um | signoff-clean-6 | met |
 | engine setup, SS | slack at least 0 | +61.6 ps A0, +61.6 ps B0 | signoff-clean-6 | met |
 | engine hold, FF, A0 and B0 | slack at least 0 | +14.4 ps A0, +9.4 ps B0 | signoff-clean-6 | met |
