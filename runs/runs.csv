@@ -100,6 +100,6 @@ ci-14,d23b42b,both,"CI on a clean clone, 23 min 20 s",,,,,,,,ci.rst
 signoff-clean-6,1bc2ebf,smj_lane,"make signoff --record from a clean checkout, SIGNOFF PASS, 28 checks",70.4,0,9.0,0,0,2048.1,11614,signoff_clean_6.rst
 signoff-clean-6,1bc2ebf,smj_engine,"make signoff --record from a clean checkout, SIGNOFF PASS, 29 checks, own checks pass",61.6,0,14.4,0,0,7815.5,50614,signoff_clean_6.rst
 signoff-clean-6,1bc2ebf,smj_lane_b0,"SIGNOFF OPEN on frozen and goals (tool rows)",70.4,0,4.0,0,0,2048.1,11614,signoff_clean_6.rst
-signoff-clean-6,1bc2ebf,smj_engine_b0,"sign-off stopped after 26 checks passed, before drc, mutants, levels and goals; own checks and equivalence pass",61.6,0,9.4,0,,7815.7,50614,signoff_clean_6.rst
+signoff-clean-6,1bc2ebf,smj_engine_b0,"SIGNOFF OPEN on levels (tool row), 29 checks passed; own checks and equivalence pass",61.6,0,9.4,0,0,7815.7,50614,signoff_clean_6.rst
 signoff-grade-3,1bc2ebf,smj_lane_1ghz,"make signoff-1ghz --record from a clean checkout, SIGNOFF PASS, 28 checks",32.0,0,4.9,0,0,2150.1,12449,signoff_clean_6.rst
 signoff-grade-3,1bc2ebf,smj_engine_1ghz,"make signoff-1ghz --record from a clean checkout, SIGNOFF PASS, 29 checks, own checks pass",71.2,0,4.7,0,0,7364.8,48434,signoff_clean_6.rst

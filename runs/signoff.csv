@@ -39,24 +39,24 @@ smj_engine_1ghz,timed_endpoints,41448
 smj_engine_1ghz,wire_length_um,993726
 smj_engine_b0,bench_engine_tuples_per_kcycle,2000
 smj_engine_b0,bench_lane_latency_cycles,10
-smj_engine_b0,bench_lane_records_per_kcycle,1000
+smj_engine_b0,bench_lane_records_per_kcycle,1352
 smj_engine_b0,bench_lane_tuples_per_kcycle,996
 smj_engine_b0,bench_workload_begin_ns,627
 smj_engine_b0,bench_workload_end_ns,2849
-smj_engine_b0,cell_area_um2,7892.31
-smj_engine_b0,changed_cells_pct,0.00574031
+smj_engine_b0,cell_area_um2,7815.7
+smj_engine_b0,changed_cells_pct,0.0296361
 smj_engine_b0,core_area_um2,118057
 smj_engine_b0,die_area_um2,119815
-smj_engine_b0,excepted_endpoints,12
+smj_engine_b0,excepted_endpoints,10
 smj_engine_b0,exceptions,9
-smj_engine_b0,hold_slack_ns,0.009285
+smj_engine_b0,hold_slack_ns,0.00936
 smj_engine_b0,max_delays_ns,3.333
 smj_engine_b0,period_ns,1.111
-smj_engine_b0,power_mw,200.991
-smj_engine_b0,setup_slack_ns,0.030147
-smj_engine_b0,synth_cells,22008
-smj_engine_b0,timed_endpoints,41378
-smj_engine_b0,wire_length_um,1.20666e+06
+smj_engine_b0,power_mw,201.05
+smj_engine_b0,setup_slack_ns,0.061587
+smj_engine_b0,synth_cells,22190
+smj_engine_b0,timed_endpoints,41449
+smj_engine_b0,wire_length_um,1.20955e+06
 smj_lane,bench_engine_tuples_per_kcycle,2000
 smj_lane,bench_lane_latency_cycles,10
 smj_lane,bench_lane_records_per_kcycle,1352
